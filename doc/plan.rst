@@ -1,0 +1,379 @@
+kaifeng-tfm design plan
+=======================
+
+kaifeng-tfm is the total-focusing-method delay generator of a 64-channel
+phased-array flaw detector. For every pixel P of a programmed grid and every
+element E of a wedge-coupled array, it searches a 256-sample profile of the
+wedge-to-part interface for the point I where Snell's law holds, and writes the
+travel time from E to I (wedge) plus I to P (part) as a 16-bit delay in sample
+periods. Delays leave the block in tiles of 1,024 for the beamformer.
+
+The block is implemented in sky130hd at 100 MHz. The top level ``tfm`` holds
+four instances of the hardened lane ``tfm_lane``, four profile SRAMs and two
+tile SRAMs. What you see at the ports and registers is specified in
+:doc:`interface`. This document is the specification of the function, its
+number formats, the lane pipeline, the floorplan, the clocks and the power
+grid.
+
+Algorithm
+---------
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit
+   * - coordinates x, z of elements, pixels and profile samples
+     - signed 16 bits
+     - 1/128 mm (7.8125 um); z grows into the part
+   * - unit tangent tx, tz of a profile sample
+     - signed 16 bits, 14 fraction bits
+     - 1.0 = 16,384
+   * - slowness s1 (wedge), s2 (part)
+     - unsigned 16 bits, 16 fraction bits
+     - sample periods per coordinate unit
+   * - squared slowness s1sq, s2sq
+     - unsigned 16 bits, 16 fraction bits
+     - round(s^2 x 65,536), written by software
+   * - delay
+     - unsigned 15 bits in a 16-bit field, bit 15 reads 0
+     - sample periods
+
+A slowness is fs/c expressed per coordinate unit. At fs = 100 MHz, a
+wedge with c1 = 2.33 mm/us gives s1 = 100 / 2.33 / 128 = 0.335 samples per
+unit, written as round(0.335 x 65,536) = 21,960.
+
+The profile must be sampled in the direction of increasing x, with the
+tangent of every sample pointing towards the next sample, and every element
+must lie above the profile (on the wedge side) and every pixel below it. Under
+these rules the residual below rises along the profile. Every leg component
+must fit 16 bits (the geometry fits a window of 256 mm), and every leg must be
+shorter than 256 mm so that its 12-bit projections do not saturate. Outside
+these rules the block still produces a delay, exactly as specified below, but
+it has no physical meaning.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All arithmetic is on integers. ``rnd(v, k)`` is ``(v + 2^(k-1)) >> k`` with an
+arithmetic shift, that is rounding half up. ``satN(v)`` clamps v to the signed
+N-bit range [-2^(N-1), 2^(N-1) - 1].
+
+The probe
+~~~~~~~~~
+
+A probe of sample i for element E = (ex, ez) and pixel P = (px, pz) reads the
+sample's point (x, z) and tangent (tx, tz) and computes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+   * - 16-bit legs
+     - ``ax = sat16(x - ex)``, ``az = sat16(z - ez)``, ``bx = sat16(px - x)``, ``bz = sat16(pz - z)``
+   * - 12-bit legs and tangent
+     - ``ax12 = sat12(rnd(ax, 4))`` and likewise az12, bx12, bz12; ``tx12 = sat12(rnd(tx, 4))``, ``tz12 = sat12(rnd(tz, 4))``
+   * - projections
+     - ``at = sat12(rnd(ax12*tx12 + az12*tz12, 10))``, ``an = sat12(rnd(ax12*tz12 - az12*tx12, 10))``, and bt, bn likewise from b
+   * - squares
+     - ``at2 = at*at``, ``an2``, ``bt2``, ``bn2``; ``alen2 = at2 + an2``, ``blen2 = bt2 + bn2``
+   * - cross products
+     - ``left = s1sq * at2 * blen2``, ``right = s2sq * bt2 * alen2``, exact (at most 62 bits)
+   * - sign of the residual
+     - see below
+
+The residual is f = s1 at / \|a\| - s2 bt / \|b\|. Its sign is found without a
+divide or a root. When at and bt differ in sign, the sign of at decides;
+otherwise the squared terms are compared, and the common sign sets the
+direction. Here "negative" means less than zero, so a zero projection counts
+as non-negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at
+     - bt
+     - f < 0 when
+   * - negative
+     - non-negative
+     - always
+   * - non-negative
+     - negative
+     - never
+   * - non-negative
+     - non-negative
+     - ``left < right``
+   * - negative
+     - negative
+     - ``left > right``
+
+Bisection
+~~~~~~~~~
+
+The bracket starts as [lo, hi) = [0, 256). Each probe takes
+``mid = (lo + hi) / 2`` and sets ``lo = mid`` when f < 0, else ``hi = mid``.
+After exactly 8 probes the bracket holds one sample. Sample 0 is never probed.
+Because the bracket width after k probes is 256 >> k, a context stores only
+lo and the probe count k, and ``mid = lo + (128 >> k)``.
+
+The delay is taken from the last probe, whose sample m8 is one end of the final
+bracket: m8 = lo when its f < 0, else m8 = hi = lo + 1. The last probe is the
+sample that the delay describes in every case, including the ends of the
+profile.
+
+Delay
+~~~~~
+
+The finish unit uses the unrounded 16-bit legs of the last probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+   * - squared lengths
+     - ``asq = ax*ax + az*az``, ``bsq = bx*bx + bz*bz`` (at most 31 bits)
+   * - lengths, 2 fraction bits
+     - ``ra = isqrt(16 * asq)``, ``rb = isqrt(16 * bsq)``, where isqrt is the integer floor of the square root (18 bits)
+   * - travel time, 18 fraction bits
+     - ``t = s1 * ra + s2 * rb``
+   * - delay
+     - ``min(32767, rnd(t, 18))``
+
+The delay saturates at 32,767, so bit 15 of the 16-bit field reads 0. Bit 15
+is reserved.
+
+Accuracy
+~~~~~~~~
+
+Against the exact travel time s1 \|a\| + s2 \|b\| through the last probe's
+sample, with s1 and s2 taken as exact, the delay is low by less than
+0.25 (s1 + s2) samples from the roots and off by at most 0.5 from the final
+rounding. For s1 + s2 below 1 sample per unit (any wedge and part slower than
+0.78 mm/us at 100 MHz), the error is below 0.75 sample.
+
+The bisection works on 12-bit projections, so near the refraction point the
+sign can be wrong and the search can end one or two samples from the best
+sample. The travel time is stationary at the refraction point (Fermat's
+principle), so such a sample costs little. The reference model compares the
+delay with the minimum over all 256 samples of the exact travel time; over the
+workload frame the largest difference is given in `Verification`_ with the run
+that measured it.
+
+Frame order
+~~~~~~~~~~~
+
+A frame covers a grid of nx by nz pixels and ne elements. Pixel (ix, iz) lies
+at (x0 + ix dx, z0 + iz dz), computed with 16-bit wrap-around. Delay number
+``d = (iz * nx + ix) * ne + e`` is the delay of pixel (ix, iz) and element e.
+A frame holds N = nx nz ne delays, at most 4,194,304.
+
+Tile t holds delays 1,024 t to 1,024 t + 1,023 (fewer for the last tile). Delay
+d is the half-word ``d mod 2`` of word ``(d mod 1,024) / 2`` of its tile: even
+delays in bits 15:0, odd delays in bits 31:16.
+
+Architecture
+------------
+
+Levels and units
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level or unit
+     - module
+     - contents
+   * - top
+     - ``tfm``
+     - AXI4-Lite slave and register file on ``axi_clk``, element table (64 x 32 flops, no reset),
+       frame control with the settings copy, job distributor, profile loader, tile writer and
+       streamer, ``axi_clk`` gate, reset synchronizers, link pipeline registers
+   * - lane (4 instances)
+     - ``tfm_lane``
+     - job queue, context array and issue wheel, residual loop, finish unit, result FIFO
+   * - profile memory (4)
+     - ``tfm_profile_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - tile memory (2)
+     - ``tfm_tile_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - wrappers
+     - ``tfm_clock_gate``, ``tfm_sync``, ``tfm_reset_sync``
+     - ``sky130_fd_sc_hd__sdlclkp_*``, two-flop synchronizer, reset synchronizer
+
+Lanes ``u_lane0`` (north-west), ``u_lane1`` (north-east), ``u_lane2``
+(south-west) and ``u_lane3`` (south-east). Profile copy 0 (``u_profile_xz0``,
+``u_profile_tangent0``) serves lanes 0 and 1, copy 1 (``u_profile_xz1``,
+``u_profile_tangent1``) lanes 2 and 3. The xz memory holds x in bits 15:0 and z
+in bits 31:16, the tangent memory tx and tz. West lanes read through port 0,
+which the profile loader shares through a multiplexer next to each memory.
+East lanes read through port 1. Tile t goes to ``u_tile0`` when t is even and
+``u_tile1`` when it is odd.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane holds ``CONTEXTS`` thread contexts, each one pixel-element pair with its
+pixel and element coordinates, tile slot and offset, lo, the probe count and an
+active bit. The issue wheel has W = max(CONTEXTS, 13) slots. Context c owns
+slot c; slots from CONTEXTS to W - 1 stay idle. In each cycle the wheel
+advances one slot, so a context issues one probe every W cycles without
+arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - read the context of the current slot, compute mid, register ``fetch_addr`` and ``fetch_read`` at the lane pins
+   * - S1
+     - the address crosses to the profile column; the SRAM latches it at the end of the cycle
+   * - S2
+     - SRAM read, data after the falling edge, registered at the lane pins
+   * - S3
+     - 16-bit legs, 12-bit legs and tangent
+   * - S4
+     - eight 12 x 12 projection products
+   * - S5
+     - sums and rounding to the four 12-bit projections
+   * - S6
+     - four squares
+   * - S7
+     - the two squared lengths
+   * - S8
+     - ``s1sq * at2`` and ``s2sq * bt2``
+   * - S9
+     - each times the low and the high 12 bits of the other leg's squared length
+   * - S10
+     - ``left`` and ``right``
+   * - S11
+     - sign of the residual
+   * - S12
+     - bracket update and context write-back; a finished context hands its legs to the finish unit and is reloaded from the job queue
+
+The loop is 13 stages, one below the limit of 14. Write-back is in S12 and a
+context's next slot comes W >= 13 cycles after its last, so no bypass is
+needed. A context that finishes its eighth probe passes the probe's 16-bit legs
+with its tile slot and offset to the finish unit and is reloaded in the same
+cycle; an idle context is loaded in its S12 slot when the job queue holds a
+job. When the finish unit cannot accept, the context keeps lo and the count of
+7 and repeats its eighth probe in its next slot. No slot is lost to a reload.
+
+The finish unit squares the legs, takes one root per cycle for a leg (so one
+pair every two cycles, against one pair every eight cycles that a full lane
+produces), multiplies by s1 or s2, adds, rounds and saturates. Results enter a
+4-entry FIFO behind the ``res_`` port. The finish unit accepts a pair only
+while the pairs it holds and the FIFO's entries leave room for it, so the FIFO
+never overflows.
+
+CONTEXTS is the lane's only parameter. The throughput holds while CONTEXTS is
+at least the loop depth of 13 and falls as CONTEXTS / 13 below it. The chosen
+value is given in `Size`_.
+
+Links between the top and the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``job_`` and ``res_`` links have registers on both sides and one in the
+column strip, so they use credits instead of a ready signal. The lane's job
+queue has 8 entries and the distributor starts with 8 credits for each lane.
+The top's result buffer for each lane has 4 entries and the lane starts with 4
+credits. A receiver returns one credit, as a one-cycle pulse on ``job_credit``
+or ``res_credit``, for each entry it frees. The round trip of either link is 7
+cycles, so 8 job credits keep a lane supplied and 4 result credits carry a
+lane's one result every 8 cycles.
+
+Throughput
+~~~~~~~~~~
+
+A frame of 256 pixels by 64 elements is 16,384 delays of 8 probes each. Four
+lanes issue four probes per cycle, so the steady state is one delay every two
+cycles, 32,768 cycles. Filling 64 contexts adds about 64 cycles, the loop and
+the finish unit about 35, and the last tile, whose words complete out of order
+and can only leave once it is full, 512 cycles. The estimate is about 33,400
+cycles against the limit of 34,000. The frame time is counted from the start
+handshake to the last tile beat with ``tile_ready`` held high, and printed by
+the workload run of the testbench as ``FIGURE frame_cycles N``.
+
+Memories
+~~~~~~~~
+
+A profile load writes its 256 beats to address 0 to 255 of all four profile
+memories through port 0. The distributor issues the jobs of tile t only after
+tile t - 2 has left, so the two tile memories never hold parts of more than
+two tiles. The tile writer takes at most one result per cycle, from the four
+result buffers in round-robin order, and writes its half-word through port 0
+with the write mask. It counts the delays of each tile. A tile is complete when
+its count reaches 1,024, or for the last tile of a frame the remainder of N;
+the streamer then reads it through port 1 in order of tiles.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port ``clk``
+     - 10 ns
+     - ``func``
+   * - ``axi_clk``
+     - output of the ``tfm_clock_gate`` instance, enabled in alternate core cycles
+     - 20 ns
+     - ``func``
+   * - ``clk``
+     - port ``clk``
+     - 40 ns
+     - ``shift``
+
+The system divides the core clock for its AXI4-Lite master and gives the block
+the phase: ``axi_phase`` is high in the core cycle that ends with a rising AXI
+clock edge. It is registered at its pin without reset, and the gate is enabled
+by the inverted registered value, which equals ``axi_phase`` one cycle on as
+long as it alternates. So ``axi_clk`` is in phase with the master's clock and
+the enable has a full cycle. A sticky status bit records a phase that stops
+alternating. The AXI4-Lite ports are timed against ``axi_clk`` at its mean
+arrival, every other interface against ``clk``. In ``shift`` mode ``scan_en``
+and ``scan_mode`` are 1 by case analysis and the clock gate passes every edge.
+
+Both resets are synchronized to their own clocks for assertion and release,
+and every register in the top and the lanes that has a reset uses it
+synchronously. A reset therefore changes every register on a timed clock edge,
+and a reset of one domain cannot reach the other domain's registers through an
+untimed clear path. Each lane gets the synchronized core reset as a registered
+signal and registers it again at its pin. In ``scan_mode`` each synchronizer's
+output is replaced by its port, so a tester controls the reset directly. Shift
+never clears a chain, because no register has an asynchronous clear.
+
+Frame settings (grid, slownesses and their squares, element count) are copied
+into core registers at the start handshake, and the lanes' ``cfg_`` ports and
+the distributor use that copy. The element table is not copied. Instead,
+writes to the table and to the settings during a frame are answered with
+SLVERR and not applied.
+
+Scan
+~~~~
+
+Four chains per lane and four at the top, each set balanced within 10%, are
+stitched by location after placement. The scan ports are declared in the RTL
+with outputs tied low. Chains 0 to 3 are the top's, chains 4k + 4 to 4k + 7 are
+lane k's. No chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model ``model/tfm_model.py`` follows this specification bit for
+bit and writes the testbench's cases to ``tests/cases/``. The top-level
+testbench ``tb/tfm_tb.sv`` compares every tile word with the model. The lane's
+own testbench ``tb/tfm_lane_tb.sv`` runs the lane alone at CONTEXTS 12, 16 and
+24 against the model.
