@@ -361,6 +361,51 @@ the distributor use that copy. The element table is not copied. Instead,
 writes to the table and to the settings during a frame are answered with
 SLVERR and not applied.
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port has a register at the pin, so each budget below is the share of
+one cycle that the lane may use between its pin register and the pin. The
+budgets count from the mean clock arrival, as at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the lane (ns)
+     - derivation
+   * - ``fetch_addr``, ``fetch_read``
+     - 7.0 (output)
+     - The address must reach the SRAM pin within the cycle. Outside the
+       lane it crosses the 140 um strip and up to 400 um of column wire, and a
+       west lane's address passes the load multiplexer: about 2.5 ns at the
+       slow corner with the SRAM's setup, so 7.0 ns leaves margin for the top.
+   * - ``fetch_xz``, ``fetch_tangent``
+     - 7.0 (input)
+     - The read data leaves the SRAM after the falling edge (5.0 ns), 0.5 ns
+       later with the typical view derated by 10%, and needs about 1.2 ns to
+       the lane pin through the gap buffer and the strip. The lane keeps
+       3.0 ns less uncertainty for its input buffer and pin register.
+   * - ``job_``, ``res_``, ``cfg_``, ``rst_n``
+     - 6.0 (input and output)
+     - Each link runs from the column register to the lane's pin register,
+       about 300 um of wire. The lane keeps 4.0 ns.
+   * - ``scan_``
+     - 10.0 in ``shift``
+     - As at the top.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge. A trunk in the column's strips
+runs to a tap in the gap between ``u_profile_tangent0`` and ``u_profile_xz1``,
+at the middle of the lane band. From the tap, branches of equal length reach
+the four lane clock pins at the middle of their port edges. SRAM clock pins and
+the top's registers hang below the trunk. The top's tree is balanced against
+the lanes' own insertion as their timing views give it. The limits are 6.0 ns
+from ``clk`` to every flop and SRAM clock pin, 3.5 ns inside a lane, and
+0.7 ns of skew.
+
 Scan
 ~~~~
 

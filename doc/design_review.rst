@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readings that worked concrete cases through it. A second reading followed on
+resets, profile loads, settings and partial tiles. Each row gives the failing
+case, its severity, the fix that the plan and this specification took, and the
+test or run that covers it. A row whose cover is marked "first full pass" has
+no run yet, because the run needs a routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With fixed issue slots and 12 contexts against a 13-stage loop, S0 reads a
+       context in the cycle its write-back lands, so probes issue twice and tiles
+       complete early with stale words. Even a correct proportional rate gives
+       about 36,100 cycles a frame.
+     - serious
+     - The issue wheel has max(CONTEXTS, 13) slots, the idle ones empty.
+       CONTEXTS is chosen between 13 and 24.
+     - Lane testbench at CONTEXTS 12, 16 and 24 against the model
+       (``scripts/run_lane_tb.sh``); ``bench_frame_cycles`` from the workload
+       run.
+   * - 2
+     - Frame settings held only in the AXI register file: an AXI reset or a
+       write to s1 or to the element table in mid-frame changes the remaining
+       delays without a flag.
+     - serious
+     - Settings are copied into core registers at the start handshake. Writes to
+       the settings and the element table during a frame get SLVERR and are not
+       applied.
+     - Bench runs ``test=axi_reset`` and ``test=registers``.
+   * - 3
+     - A start during a profile load runs the frame on a half-old profile or
+       collides with the loader on port 0.
+     - serious
+     - A start is refused from the first beat of a load until a complete profile
+       is loaded. When a start and the first beat meet in one cycle, the beat
+       wins.
+     - Bench run ``test=profile``.
+   * - 4
+     - Valid and ready through registered lane links take one result several
+       times, so a tile streams early with stale words.
+     - serious
+     - The ``job_`` and ``res_`` links use credits, and each receiver's buffer
+       covers the link's round trip.
+     - Bench run ``test=backpressure``; lane testbench with random result
+       back-pressure.
+   * - 5
+     - A grid that is not a multiple of 16 pixels never fills its last tile, so
+       ``tile_last`` and done never come.
+     - serious
+     - The last tile closes at the frame's delay count.
+     - Bench run ``test=odd_grids`` (1 and 17 pixels, 15 delays).
+   * - 6
+     - Scan shift clears its own chains through a reset synchronizer or a
+       registered reset copy that drives asynchronous clears.
+     - serious
+     - No register has an asynchronous clear. Both levels use synchronized
+       resets synchronously, and in ``scan_mode`` the reset comes from its port.
+     - Scan shift simulation through every chain at both levels (first full
+       pass).
+   * - 7
+     - SRAM read-data pins allow 0.0276 pF, but the strip buffers are 140 to
+       340 um away, so every used read pin breaks its limit and the half-cycle
+       return path is timed off its table.
+     - serious
+     - Rows with taps in the 60 um gaps between profile memories, so each
+       read-data pin gets a buffer within about 100 um.
+     - Placed top's electrical and fetch-path timing; sign-off of the routed top
+       (first full pass).
+   * - 8
+     - ``axi_phase`` straight into the clock gate leaves about -0.2 ns of setup
+       at the slow corner.
+     - serious
+     - ``axi_phase`` is registered at its pin and the gate is enabled by the
+       inverted registered value. A sticky bit flags a phase that stops
+       alternating.
+     - Setup at the slow corner in placed and sign-off timing; bench run
+       ``test=phase``.
+   * - 9
+     - The delay comes from the last probe, which can be lo + 1 rather than the
+       converged sample, and sample 0 is never probed.
+     - minor
+     - The specification names the last probe's sample as the one the delay
+       describes.
+     - Model and the ``ends`` case, which converges at both ends.
+   * - 10
+     - 12-bit legs limit the delay's accuracy to about 0.7 sample in the wedge.
+     - minor
+     - The finish unit uses the unrounded 16-bit legs, and the specification
+       states the accuracy.
+     - ``model/accuracy.py`` over the workload frame.
+   * - 11
+     - A top bit that marks invalid delays would be ambiguous with 16-bit
+       saturation.
+     - minor
+     - Delays saturate at 32,767 and bit 15 is reserved.
+     - The ``ends`` case, which saturates one delay.
+   * - 12
+     - A clock tap at the die centre sits on a profile memory, and the branches
+       to the lanes are 985 and 665 um.
+     - minor
+     - The tap lies in the gap between ``u_profile_tangent0`` and
+       ``u_profile_xz1``, with branches of equal length.
+     - Insertion and skew of the routed top (first full pass).
+   * - 13
+     - Part of the tile memories' ``addr1`` pins lie on their north and east
+       edges, so port 1 does not all face the streamer.
+     - minor
+     - The gap between the two tile memories carries those pins.
+     - Floorplan check and the early global route of the top.
+   * - 14
+     - An asynchronous clear of one domain reaches the other domain's
+       registers before or after a clock edge: a write that must get SLVERR
+       lands in part, or a start copies half-cleared settings. RTL simulation
+       and ordinary timing analysis miss it.
+     - serious
+     - Both resets are synchronized for assertion and release and used
+       synchronously, so every signal between the domains changes on a timed
+       edge.
+     - Bench runs ``test=core_reset`` and ``test=axi_reset``; sign-off
+       timing of the reset paths.
+   * - 15
+     - A profile load cut by a core reset restarts at address 0 with the
+       tracker's next beat and ends with ``prof_last`` at address 155, so the
+       frame runs on a shifted profile.
+     - serious
+     - A profile-valid flag, cleared by core reset and by a load's first beat,
+       is set only by ``prof_last`` on beat 256. Starts are refused while it is
+       clear, and beats past 256 are discarded.
+     - Bench runs ``test=core_reset`` and ``test=profile``.
+   * - 16
+     - After an AXI reset, a start copies a pixel count of 0, no job is issued,
+       the last tile never closes and the block hangs until a core reset.
+     - serious
+     - A start is refused while the AXI domain is in reset or while nx, nz or
+       ne is out of range, and STATUS reports both.
+     - Bench runs ``test=axi_reset`` and ``test=zero_settings``.
+   * - 17
+     - The length and padding of a partial last tile are not defined, so a
+       beamformer either loses alignment or takes stale delays.
+     - minor
+     - A partial tile sends ceil(delays / 2) beats with ``tile_last`` on the
+       last, and an unused upper half-word is 0.
+     - Bench run ``test=odd_grids``.

@@ -1,0 +1,48 @@
+include = "signoff/tfm.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tfm/1_synth.v"
+odb = "build/tfm/6_final.odb"
+gds = "build/tfm/6_final.gds"
+
+# Modes, selected in the constraints by the variable mode
+[[mode]]
+name = "func"
+sdc = ["constraints/tfm.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfm.sdc"]
+vars = { mode = "shift" }
+
+# Memories and the hardened lane
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "tfm_lane"
+lef = "build/tfm_lane/views/tfm_lane.lef"
+gds = "build/tfm_lane/6_final.gds"
+lib = { slow = "build/tfm_lane/views/tfm_lane_slow.lib", typical = "build/tfm_lane/views/tfm_lane_typical.lib", fast = "build/tfm_lane/views/tfm_lane_fast.lib" }
+
+# Reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "outside resets, synchronized on their own clocks for assertion and release"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after floorplan and placement"

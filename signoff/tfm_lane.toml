@@ -1,0 +1,57 @@
+include = "signoff/tfm_lane.limits.toml"
+design = "designs/tfm_lane.json"
+
+[files]
+synth = "build/tfm_lane/1_synth.v"
+odb = "build/tfm_lane/6_final.odb"
+gds = "build/tfm_lane/6_final.gds"
+
+# Modes, selected in the constraints by the variable mode
+[[mode]]
+name = "func"
+sdc = ["constraints/tfm_lane.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfm_lane.sdc"]
+vars = { mode = "shift" }
+
+# Lane port budgets, derived from the top's wires in doc/plan.rst
+[[timing.port]]
+name = ["fetch_xz*", "fetch_tangent*"]
+modes = ["func"]
+input_ns = [0.2, 7.0]
+
+[[timing.port]]
+name = ["fetch_addr*", "fetch_read"]
+modes = ["func"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["job_*", "res_*", "cfg_*", "rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.2, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after floorplan and placement"
