@@ -58,7 +58,7 @@ no run yet, because the run needs a routed layout.
        ``tile_last`` and done never come.
      - serious
      - The last tile closes at the frame's delay count.
-     - Bench run ``test=odd_grids`` (1 and 17 pixels, 15 delays).
+     - Bench run ``test=grids`` (1 and 17 pixels, 15 delays).
    * - 6
      - Scan shift clears its own chains through a reset synchronizer or a
        registered reset copy that drives asynchronous clears.
@@ -143,11 +143,11 @@ no run yet, because the run needs a routed layout.
      - serious
      - A start is refused while the AXI domain is in reset or while nx, nz or
        ne is out of range, and STATUS reports both.
-     - Bench runs ``test=axi_reset`` and ``test=zero_settings``.
+     - Bench runs ``test=axi_reset`` and ``test=settings``.
    * - 17
      - The length and padding of a partial last tile are not defined, so a
        beamformer either loses alignment or takes stale delays.
      - minor
      - A partial tile sends ceil(delays / 2) beats with ``tile_last`` on the
        last, and an unused upper half-word is 0.
-     - Bench run ``test=odd_grids``.
+     - Bench run ``test=grids``.

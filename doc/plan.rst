@@ -38,14 +38,15 @@ Number formats
      - sample periods per coordinate unit
    * - squared slowness s1sq, s2sq
      - unsigned 16 bits, 16 fraction bits
-     - round(s^2 x 65,536), written by software
+     - ``round(s * s / 65,536)`` of the written s, written by software
    * - delay
      - unsigned 15 bits in a 16-bit field, bit 15 reads 0
      - sample periods
 
 A slowness is fs/c expressed per coordinate unit. At fs = 100 MHz, a
-wedge with c1 = 2.33 mm/us gives s1 = 100 / 2.33 / 128 = 0.335 samples per
-unit, written as round(0.335 x 65,536) = 21,960.
+wedge with c1 = 2.33 mm/us gives s1 = 100 / 2.33 / 128 = 0.3353 samples per
+unit, written as round(0.3353 x 65,536) = 21,974. The squares are computed
+from the written values, ``s1sq = round(s1 * s1 / 65,536)``, here 7,368.
 
 The profile must be sampled in the direction of increasing x, with the
 tangent of every sample pointing towards the next sample, and every element
@@ -137,7 +138,7 @@ The finish unit uses the unrounded 16-bit legs of the last probe:
    * - step
      - definition
    * - squared lengths
-     - ``asq = ax*ax + az*az``, ``bsq = bx*bx + bz*bz`` (at most 31 bits)
+     - ``asq = ax*ax + az*az``, ``bsq = bx*bx + bz*bz`` (at most 32 bits)
    * - lengths, 2 fraction bits
      - ``ra = isqrt(16 * asq)``, ``rb = isqrt(16 * bsq)``, where isqrt is the integer floor of the square root (18 bits)
    * - travel time, 18 fraction bits
@@ -161,9 +162,25 @@ The bisection works on 12-bit projections, so near the refraction point the
 sign can be wrong and the search can end one or two samples from the best
 sample. The travel time is stationary at the refraction point (Fermat's
 principle), so such a sample costs little. The reference model compares the
-delay with the minimum over all 256 samples of the exact travel time; over the
-workload frame the largest difference is given in `Verification`_ with the run
-that measured it.
+delay with the minimum over all 256 samples of the exact travel time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload frame, 16,384 delays (``model/accuracy.py``)
+     - largest
+     - mean
+   * - delay against the exact minimum over the 256 samples
+     - 0.633
+     - 0.255
+   * - delay against the exact time through the last probe's sample
+     - 0.631
+     - 0.256
+
+The last probe's sample lies 0, 1 or 2 samples from the best one for 7,285,
+8,723 and 376 delays. The ``ends`` case lies outside the geometry rules, so its
+delays at the ends of the profile differ from the exact minimum by up to 54
+samples, as specified.
 
 Frame order
 ~~~~~~~~~~~

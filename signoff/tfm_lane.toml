@@ -17,6 +17,15 @@ name = "shift"
 sdc = ["constraints/tfm_lane.sdc"]
 vars = { mode = "shift" }
 
+# Memories of the top, which the lane's bench simulates around it
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
 # Lane port budgets, derived from the top's wires in doc/plan.rst
 [[timing.port]]
 name = ["fetch_xz*", "fetch_tangent*"]

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# kaifeng-tfm case generator
+
+import argparse
+import math
+import os
+import sys
+import tempfile
+
+import tfm_model as model
+
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+SUFFIXES = ("profile", "elements", "settings", "delays")
+
+# Coordinates are in 1/128 mm
+UNITS_PER_MM = 128
+
+# Wedge, array and part
+FS_MHZ = 100.0
+WEDGE_VELOCITY = 2.33
+PART_VELOCITY = 3.23
+WEDGE_ANGLE = 36.0
+PITCH = 0.6
+ARRAY_SIZE = 64
+FIRST_ELEMENT = (-2.0, -6.0)
+
+# Pipe wall of 300 mm radius with a weld cap, seen from above
+PROFILE_START = -8.0
+PROFILE_LENGTH = 60.0
+PIPE_RADIUS = 300.0
+PIPE_CENTRE = 22.0
+CAP_HEIGHT = 1.5
+CAP_CENTRE = 44.0
+CAP_WIDTH = 4.0
+
+# Flat interface for the profile reload
+RELOAD_DEPTH = 2.0
+
+
+def units(mm):
+    return round(mm * UNITS_PER_MM)
+
+
+# Geometry
+
+def pipe_with_cap(x):
+    """Return the depth and slope of the interface at x (mm)."""
+    u = x - PIPE_CENTRE
+    root = math.sqrt(PIPE_RADIUS ** 2 - u * u)
+    v = x - CAP_CENTRE
+    bump = CAP_HEIGHT * math.exp(-0.5 * (v / CAP_WIDTH) ** 2)
+    depth = PIPE_RADIUS - root - bump
+    slope = u / root + bump * v / CAP_WIDTH ** 2
+    return depth, slope
+
+
+def flat(depth):
+    return lambda x: (depth, 0.0)
+
+
+def profile_beats(surface, start=PROFILE_START, length=PROFILE_LENGTH):
+    """Sample a surface at 256 points of increasing x, tangents in Q1.14."""
+    beats = []
+    for i in range(model.PROFILE_SAMPLES):
+        x = start + length * i / (model.PROFILE_SAMPLES - 1)
+        z, slope = surface(x)
+        norm = math.hypot(1.0, slope)
+        beats.append(model.encode_beat(units(x), units(z),
+                                       round(16384 / norm), round(16384 * slope / norm)))
+    return beats
+
+
+def array_elements(order=range(ARRAY_SIZE)):
+    """Place the tilted linear array, first element lowest."""
+    angle = math.radians(WEDGE_ANGLE)
+    words = []
+    for e in order:
+        x = FIRST_ELEMENT[0] + e * PITCH * math.cos(angle)
+        z = FIRST_ELEMENT[1] - e * PITCH * math.sin(angle)
+        words.append(model.encode_pair(units(x), units(z)))
+    return words
+
+
+def settings(origin, step, nx, nz, ne, wedge, part):
+    (x0, z0), (dx, dz) = origin, step
+    return model.encode_settings(units(x0), units(z0), units(dx), units(dz), nx, nz, ne,
+                                 wedge[0], wedge[1], part[0], part[1])
+
+
+# Cases
+
+def build_cases():
+    wedge = model.slowness(WEDGE_VELOCITY, FS_MHZ)
+    part = model.slowness(PART_VELOCITY, FS_MHZ)
+    curved = profile_beats(pipe_with_cap)
+    array = array_elements()
+
+    # Put elements 24 to 39 first for the 16-element cases
+    centre_first = list(range(24, 40)) + list(range(0, 24)) + list(range(40, ARRAY_SIZE))
+    centre = array_elements(centre_first)
+
+    small = settings((35.0, 6.0), (2.0, 4.0), 4, 2, 16, wedge, part)
+    cases = [
+        ("workload", settings((36.0, 8.0), (0.5, 0.5), 16, 16, 64, wedge, part), array, curved),
+        ("small", small, centre, curved),
+        ("grid1", settings((40.0, 12.0), (0.0, 0.0), 1, 1, 64, wedge, part), array, curved),
+        ("grid17", settings((36.0, 10.0), (0.5, 0.0), 17, 1, 64, wedge, part), array, curved),
+        ("odd", settings((37.0, 9.0), (2.0, 0.0), 3, 1, 5, wedge, part), array, curved),
+        ends_case(),
+        ("reload", small, centre, profile_beats(flat(RELOAD_DEPTH))),
+    ]
+    return cases
+
+
+def ends_case():
+    """Pairs beyond both ends of a flat profile, long legs and slow media.
+
+    The profile spans -32 mm to 31.75 mm at depth 0. Elements left of it
+    with pixels left of it never see a negative residual, pairs right of it
+    always do, and the far elements give legs long enough to saturate at a
+    slowness of almost one sample per unit."""
+    beats = profile_beats(flat(0.0), start=-32.0, length=63.75)
+    positions = [(-60, -10), (-20, -20), (0, -5), (10, -40),
+                 (25, -15), (60, -10), (-150, -150), (150, -150)]
+    words = [model.encode_pair(units(x), units(z)) for x, z in positions]
+    words += [0] * (ARRAY_SIZE - len(words))
+    slow = (0xFFFF, model.square(0xFFFF))
+    return ("ends", settings((-100.0, 60.0), (65.0, 0.0), 4, 1, 8, slow, slow), words, beats)
+
+
+def classify(settings_words, element_words, beats):
+    """Name each delay of a frame: left end, right end, saturated or ordinary."""
+    parameters = model.decode_settings(settings_words)
+    elements = [model.decode_element(w) for w in element_words]
+    profile = model.decode_profile(beats)
+    names = []
+    for d, pixel, element in model.frame_pairs(parameters, elements):
+        m8, legs, probes = model.bisect(profile, element, pixel,
+                                        parameters["s1sq"], parameters["s2sq"])
+        delay = model.finish(legs, parameters["s1"], parameters["s2"])
+        signs = [p["negative"] for _, p in probes]
+        if not any(signs):
+            name = "left end"
+        elif all(signs):
+            name = "right end"
+        else:
+            name = "ordinary"
+        if delay == model.DELAY_MAX:
+            name += ", saturated"
+        names.append((d, pixel, element, m8, delay, name))
+    return names
+
+
+# Files
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(folder, name, settings_words, element_words, beats, quiet=False):
+    delays = model.frame(settings_words, element_words, beats)
+    base = os.path.join(folder, name)
+    write_lines(base + ".profile.hex", beats, 16)
+    write_lines(base + ".elements.hex", element_words, 8)
+    write_lines(base + ".settings.hex", settings_words, 8)
+    write_lines(base + ".delays.hex", delays, 4)
+    if not quiet:
+        print(f"wrote {os.path.relpath(base, os.getcwd())}.{{{','.join(SUFFIXES)}}}.hex: "
+              f"{len(delays)} delays in {len(model.tile_beats(delays))} tile(s)")
+    return delays
+
+
+def generate(folder, quiet=False):
+    os.makedirs(folder, exist_ok=True)
+    written = []
+    for name, settings_words, element_words, beats in build_cases():
+        write_case(folder, name, settings_words, element_words, beats, quiet)
+        written += [f"{name}.{suffix}.hex" for suffix in SUFFIXES]
+        if name == "ends" and not quiet:
+            for d, pixel, element, m8, delay, kind in classify(settings_words, element_words, beats):
+                print(f"  ends d={d:2d} pixel={pixel} element={element} m8={m8} "
+                      f"delay={delay}: {kind}")
+    return written
+
+
+def check(folder):
+    """Regenerate into a temporary folder and compare with the given one."""
+    failures = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        print(f"regenerating into {scratch}")
+        for name in generate(scratch, quiet=True):
+            fresh = os.path.join(scratch, name)
+            kept = os.path.join(folder, name)
+            if not os.path.exists(kept):
+                print(f"MISSING {kept}")
+                failures += 1
+                continue
+            with open(fresh, "rb") as a, open(kept, "rb") as b:
+                if a.read() != b.read():
+                    print(f"DIFFERS {kept}")
+                    failures += 1
+                    continue
+            print(f"same    {kept}")
+    print(f"check: {failures} file(s) differ" if failures else "check: all case files match")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--dir", default=CASES, help="case folder (default tests/cases)")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.dir)
+    generate(arguments.dir)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
