@@ -332,6 +332,9 @@ STATUS fields:
      - reserved
 
 Writes to STATUS clear each W1C bit written with 1 and change nothing else.
+The clear reaches the core one to two cycles after the write is taken. When an
+event that sets the bit and the clear meet in one cycle, the event wins.
+FRAMES counts up in the cycle after ``seq_done``.
 
 Responses
 ~~~~~~~~~
@@ -360,13 +363,15 @@ AXI cycle of the write handshake.
 Handshakes
 ~~~~~~~~~~
 
-The slave holds one write and one read at a time. A write is taken in the AXI
-cycle in which ``axi_awvalid`` and ``axi_wvalid`` are both high and no write
-response is pending: ``axi_awready`` and ``axi_wready`` are then high together
-for that one cycle. ``axi_bvalid`` rises in the next AXI cycle and stays high
-until ``axi_bready``. A read is taken when ``axi_arvalid`` is high and no read
-response is pending; ``axi_rvalid`` rises in the next AXI cycle and stays high
-with its data until ``axi_rready``.
+The slave holds one write and one read at a time. ``axi_awready`` and
+``axi_wready`` are registered and rise together, for one AXI cycle, in the
+AXI cycle after ``axi_awvalid`` and ``axi_wvalid`` are both seen high, when no
+write response is pending or the pending one is accepted in that cycle. The
+write is taken in that cycle, and ``axi_bvalid`` rises in the next AXI cycle
+and stays high until ``axi_bready``. Reads work the same way with
+``axi_arready``, and ``axi_rvalid`` stays high with its data until
+``axi_rready``. A master may raise ``axi_awvalid`` and ``axi_wvalid`` in any
+order. The slave waits for both.
 
 A read and a write taken in the same AXI cycle are independent. When they name
 the same register, the read returns the value from before the write.

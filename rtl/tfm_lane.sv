@@ -84,12 +84,12 @@ module tfm_lane #(
         return (position == 5'(WHEEL - 1)) ? 5'd0 : position + 5'd1;
     endfunction
 
-    // S2 and S12 trail S0 by 2 and 12 slots
+    // S2 and S11 trail S0 by 2 and 11 slots; S12's context is read in S11
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             issue_position <= 5'd0;
             fetch_position <= 5'(WHEEL - 2);
-            update_position <= 5'(WHEEL - 12);
+            update_position <= 5'(WHEEL - 11);
         end else begin
             issue_position <= next_position(issue_position);
             fetch_position <= next_position(fetch_position);

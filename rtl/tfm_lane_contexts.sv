@@ -29,13 +29,13 @@ module tfm_lane_contexts #(
     // Wheel slots to contexts
     logic [CONTEXTS-1:0] issue_select;
     logic [CONTEXTS-1:0] fetch_select;
-    logic [CONTEXTS-1:0] update_select;
+    logic [CONTEXTS-1:0] ahead_select;
 
     always_comb begin
         for (int c = 0; c < CONTEXTS; c++) begin
             issue_select[c] = issue_position == 5'(c);
             fetch_select[c] = fetch_position == 5'(c);
-            update_select[c] = update_position == 5'(c);
+            ahead_select[c] = update_position == 5'(c);
         end
     end
 
@@ -64,25 +64,44 @@ module tfm_lane_contexts #(
             fetch_coordinates |= {64{fetch_select[c]}} & job[c][74:11];
     end
 
-    // S12 read
-    logic       update_present;
-    logic       update_active;
-    logic [7:0] update_lo;
-    logic [2:0] update_count;
+    // S11 read of the context that S12 updates. Only its own S12 writes a
+    // context, so the copy is still current one cycle later.
+    logic [7:0]          ahead_lo;
+    logic [2:0]          ahead_count;
+    logic [10:0]         ahead_tag;
+    logic [CONTEXTS-1:0] update_select;
+    logic                update_present;
+    logic                update_active;
+    logic [7:0]          update_lo;
+    logic [2:0]          update_count;
 
     always_comb begin
-        update_present = 1'b0;
-        update_active = 1'b0;
-        update_lo = 8'd0;
-        update_count = 3'd0;
-        handoff_tag = 11'd0;
+        ahead_lo = 8'd0;
+        ahead_count = 3'd0;
+        ahead_tag = 11'd0;
         for (int c = 0; c < CONTEXTS; c++) begin
-            update_present |= update_select[c];
-            update_active |= update_select[c] & active[c];
-            update_lo |= {8{update_select[c]}} & lo[c];
-            update_count |= {3{update_select[c]}} & count[c];
-            handoff_tag |= {11{update_select[c]}} & job[c][10:0];
+            ahead_lo |= {8{ahead_select[c]}} & lo[c];
+            ahead_count |= {3{ahead_select[c]}} & count[c];
+            ahead_tag |= {11{ahead_select[c]}} & job[c][10:0];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            update_select <= '0;
+            update_present <= 1'b0;
+            update_active <= 1'b0;
+        end else begin
+            update_select <= ahead_select;
+            update_present <= |ahead_select;
+            update_active <= |(ahead_select & active);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        update_lo <= ahead_lo;
+        update_count <= ahead_count;
+        handoff_tag <= ahead_tag;
     end
 
     // S12 decision

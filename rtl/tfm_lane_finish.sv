@@ -43,29 +43,43 @@ module tfm_lane_finish (
     // Leg b is squared in the cycle after leg a, so the buffer takes a new pair every other cycle.
     assign input_free = !second_valid;
 
-    // Squares
-    logic signed [15:0] leg_x;
-    logic signed [15:0] leg_z;
-    logic [30:0]        square_x;
-    logic [30:0]        square_z;
+    // Byte products of the leg's coordinates
+    logic signed [7:0]  high_x;
+    logic signed [8:0]  low_x;
+    logic signed [7:0]  high_z;
+    logic signed [8:0]  low_z;
+    logic signed [15:0] high_high_x;
+    logic signed [16:0] high_low_x;
+    logic signed [17:0] low_low_x;
+    logic signed [15:0] high_high_z;
+    logic signed [16:0] high_low_z;
+    logic signed [17:0] low_low_z;
     logic               square_valid;
     logic               square_is_b;
 
-    assign {leg_x, leg_z} = first;
+    assign high_x = first[31:24];
+    assign low_x = {1'b0, first[23:16]};
+    assign high_z = first[15:8];
+    assign low_z = {1'b0, first[7:0]};
 
     always_ff @(posedge clk) begin
-        square_x <= 31'(leg_x * leg_x);
-        square_z <= 31'(leg_z * leg_z);
+        high_high_x <= high_x * high_x;
+        high_low_x <= high_x * low_x;
+        low_low_x <= low_x * low_x;
+        high_high_z <= high_z * high_z;
+        high_low_z <= high_z * low_z;
+        low_low_z <= low_z * low_z;
         square_is_b <= first_is_b;
     end
 
-    // Squared length
+    // Squared length; the cross term appears twice, so it is shifted by 9 rather than 8
     logic [31:0] square_sum;
     logic        sum_valid;
     logic        sum_is_b;
 
     always_ff @(posedge clk) begin
-        square_sum <= square_x + square_z;
+        square_sum <= (32'(high_high_x) << 16) + (32'(high_low_x) << 9) + 32'(low_low_x)
+                    + (32'(high_high_z) << 16) + (32'(high_low_z) << 9) + 32'(low_low_z);
         sum_is_b <= square_is_b;
     end
 
@@ -85,19 +99,19 @@ module tfm_lane_finish (
         .root      (root)
     );
 
-    // Slowness times length
+    // Slowness times the two halves of the length
     logic [15:0] slowness;
-    logic [33:0] product;
-    logic [33:0] a_product;
+    logic [24:0] product_low;
+    logic [24:0] product_high;
     logic        product_valid;
     logic        product_is_b;
 
     assign slowness = root_is_b ? s2 : s1;
 
     always_ff @(posedge clk) begin
-        product <= slowness * root;
+        product_low <= slowness * root[8:0];
+        product_high <= slowness * root[17:9];
         product_is_b <= root_is_b;
-        a_product <= product;
     end
 
     always_ff @(posedge clk) begin
@@ -112,12 +126,18 @@ module tfm_lane_finish (
         end
     end
 
-    // Travel time, rounded and saturated; leg a's product is one cycle ahead of leg b's
-    logic [34:0] total;
+    // Leg a's time with the rounding constant, one cycle ahead of leg b's products
+    logic [35:0] a_time;
+
+    always_ff @(posedge clk)
+        a_time <= 36'(product_low) + 36'({product_high, 9'd0}) + 36'd131072;
+
+    // Travel time, rounded and saturated
+    logic [35:0] total;
     logic [16:0] rounded;
 
-    assign total = a_product + product;
-    assign rounded = 17'((36'(total) + 36'd131072) >> 18);
+    assign total = a_time + 36'(product_low) + 36'({product_high, 9'd0});
+    assign rounded = 17'(total >> 18);
     assign delay = (rounded > 17'd32767) ? 15'd32767 : rounded[14:0];
     assign done = product_valid && product_is_b;
 

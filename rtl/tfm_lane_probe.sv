@@ -62,7 +62,7 @@ module tfm_lane_probe (
     assign difference_bz = pixel_z - z;
 
     // Rounding the unsaturated difference gives the same 12-bit leg as rounding
-    // the 16-bit leg, and keeps the two adders out of series.
+    // the saturated 16-bit leg, and keeps the saturation out of the rounding path.
     logic signed [11:0] ax12;
     logic signed [11:0] az12;
     logic signed [11:0] bx12;
