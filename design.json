@@ -2,6 +2,9 @@
   "top": "tfm",
   "files": [
     "rtl/tfm_lane.sv",
+    "rtl/tfm_lane_booth.sv",
+    "rtl/tfm_lane_booth_digits.sv",
+    "rtl/tfm_lane_compressor.sv",
     "rtl/tfm_lane_contexts.sv",
     "rtl/tfm_lane_fifo.sv",
     "rtl/tfm_lane_finish.sv",

@@ -181,7 +181,6 @@ module tfm (
         .profile_valid(profile_valid),
         .axi_reset_n(axi_reset_n),
         .settings_invalid(settings_invalid),
-        .axi_phase(axi_phase),
         .axi_phase_q(axi_phase_q),
         .clear_start_refused(clear_start_refused),
         .clear_phase_error(clear_phase_error),

@@ -17,7 +17,6 @@ module tfm_frame_control (
     input  logic        settings_invalid,
 
     // phase check
-    input  logic        axi_phase,
     input  logic        axi_phase_q,
 
     // status
@@ -62,6 +61,7 @@ module tfm_frame_control (
     logic        prof_ready_q;
     logic        start_refused_q;
     logic        phase_error_q;
+    logic        axi_phase_previous;
     logic [15:0] frames_low_q;
     logic [15:0] frames_high_q;
     logic        frames_low_full_q;
@@ -83,6 +83,10 @@ module tfm_frame_control (
     assign clear_refused_edge = clear_start_refused & ~clear_seen_q[0];
     assign clear_phase_edge = clear_phase_error & ~clear_seen_q[1];
 
+    // Keep the phase one cycle longer, so the check compares two registers
+    always_ff @(posedge clock)
+        axi_phase_previous <= axi_phase_q;
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             busy_q <= 1'b0;
@@ -98,7 +102,7 @@ module tfm_frame_control (
             done_q <= busy_q & frame_end;
             prof_ready_q <= ~busy_next;
             start_refused_q <= refused | (start_refused_q & ~clear_refused_edge);
-            phase_error_q <= (axi_phase == axi_phase_q) | (phase_error_q & ~clear_phase_edge);
+            phase_error_q <= (axi_phase_q == axi_phase_previous) | (phase_error_q & ~clear_phase_edge);
             clear_seen_q <= {clear_phase_error, clear_start_refused};
         end
     end

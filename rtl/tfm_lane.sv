@@ -1,7 +1,7 @@
 // Delay lane
 
 module tfm_lane #(
-    parameter int CONTEXTS = 16  // 12 to 24
+    parameter int CONTEXTS = 13  // 12 to 24
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -20,8 +20,9 @@ module tfm_lane_contexts #(
     output logic [10:0] handoff_tag
 );
 
-    // Job word {px, pz, ex, ez, slot, offset}, bracket and probe count
-    logic [74:0]         job [CONTEXTS];
+    // Job coordinates {px, pz, ex, ez}, tag {slot, offset}, bracket and probe count
+    logic [63:0]         job_coordinates [CONTEXTS];
+    logic [10:0]         job_tag [CONTEXTS];
     logic [7:0]          lo [CONTEXTS];
     logic [2:0]          count [CONTEXTS];
     logic [CONTEXTS-1:0] active;
@@ -61,7 +62,7 @@ module tfm_lane_contexts #(
     always_comb begin
         fetch_coordinates = 64'd0;
         for (int c = 0; c < CONTEXTS; c++)
-            fetch_coordinates |= {64{fetch_select[c]}} & job[c][74:11];
+            fetch_coordinates |= {64{fetch_select[c]}} & job_coordinates[c];
     end
 
     // S11 read of the context that S12 updates. Only its own S12 writes a
@@ -72,6 +73,7 @@ module tfm_lane_contexts #(
     logic [CONTEXTS-1:0] update_select;
     logic                update_present;
     logic                update_active;
+    logic                update_finishing;
     logic [7:0]          update_lo;
     logic [2:0]          update_count;
 
@@ -82,7 +84,7 @@ module tfm_lane_contexts #(
         for (int c = 0; c < CONTEXTS; c++) begin
             ahead_lo |= {8{ahead_select[c]}} & lo[c];
             ahead_count |= {3{ahead_select[c]}} & count[c];
-            ahead_tag |= {11{ahead_select[c]}} & job[c][10:0];
+            ahead_tag |= {11{ahead_select[c]}} & job_tag[c];
         end
     end
 
@@ -91,10 +93,12 @@ module tfm_lane_contexts #(
             update_select <= '0;
             update_present <= 1'b0;
             update_active <= 1'b0;
+            update_finishing <= 1'b0;
         end else begin
             update_select <= ahead_select;
             update_present <= |ahead_select;
             update_active <= |(ahead_select & active);
+            update_finishing <= |(ahead_select & active) && ahead_count == 3'd7;
         end
     end
 
@@ -105,15 +109,13 @@ module tfm_lane_contexts #(
     end
 
     // S12 decision
-    logic       finishing;
     logic       advance;
     logic       load;
     logic       retire;
     logic [7:0] next_lo;
 
-    assign finishing = update_active && update_count == 3'd7;
-    assign handoff = finishing && finish_ready;
-    assign advance = update_active && !finishing;
+    assign handoff = update_finishing && finish_ready;
+    assign advance = update_active && !update_finishing;
     assign load = queue_nonempty && update_present && (handoff || !update_active);
     assign retire = handoff && !queue_nonempty;
     assign queue_pop = load;
@@ -123,12 +125,36 @@ module tfm_lane_contexts #(
     always_ff @(posedge clk) begin
         for (int c = 0; c < CONTEXTS; c++) begin
             if (update_select[c] && load) begin
-                job[c] <= queue_head;
                 lo[c] <= 8'd0;
                 count[c] <= 3'd0;
             end else if (update_select[c] && advance) begin
                 lo[c] <= next_lo;
                 count[c] <= update_count + 3'd1;
+            end
+        end
+    end
+
+    // The job word is written one cycle after S12, so that the load decision
+    // drives registers rather than every job bit of every context. The context
+    // reads its coordinates next in its S2, at least three cycles later.
+    logic [CONTEXTS-1:0] job_write_select;
+    logic [74:0]         job_write_word;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            job_write_select <= '0;
+        else
+            job_write_select <= update_select & {CONTEXTS{load}};
+    end
+
+    always_ff @(posedge clk)
+        job_write_word <= queue_head;
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+            if (job_write_select[c]) begin
+                job_coordinates[c] <= job_write_word[74:11];
+                job_tag[c] <= job_write_word[10:0];
             end
         end
     end

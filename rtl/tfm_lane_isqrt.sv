@@ -8,70 +8,93 @@ module tfm_lane_isqrt (
     input  logic [31:0] square,
     output logic        out_valid,
     output logic        out_tag,
+    output logic        last_tag,
     output logic [17:0] root
 );
 
-    localparam int STAGES = 9;
+    // The first stages take two root bits each while the remainder is narrow,
+    // the others one bit each.
+    localparam int DOUBLE_STAGES = 4;
+    localparam int STAGES = 18 - DOUBLE_STAGES;
 
     // One root bit from the next radicand bit pair. Masking the remainder to
-    // the bits it can hold lets synthesis trim the early, narrow steps.
+    // the bits it can hold lets synthesis trim the narrow steps.
     function automatic logic [36:0] step(input logic [18:0] remainder,
                                          input logic [17:0] partial_root,
                                          input logic [1:0]  pair,
                                          input int          remainder_bits);
         logic [20:0] shifted;
-        logic [20:0] trial;
+        logic [20:0] difference;
         shifted = {remainder & 19'((64'd1 << remainder_bits) - 64'd1), pair};
-        trial = {1'b0, partial_root, 2'b01};
-        if (shifted >= trial)
-            return {19'(shifted - trial), 18'({partial_root, 1'b1})};
-        return {19'(shifted), 18'({partial_root, 1'b0})};
+        difference = shifted - {1'b0, partial_root, 2'b01};
+        if ($signed(difference) < 0)
+            return {19'(shifted), 18'({partial_root, 1'b0})};
+        return {19'(difference), 18'({partial_root, 1'b1})};
     endfunction
 
-    // Stage inputs, index 0 from the ports
-    logic [18:0]     remainders [STAGES + 1];
-    logic [17:0]     roots [STAGES + 1];
-    logic [35:0]     radicands [STAGES + 1];
-    logic [STAGES:0] valids;
-    logic [STAGES:0] tags;
+    // Stage outputs
+    logic [18:0]       remainders [STAGES];
+    logic [17:0]       roots [STAGES];
+    logic [35:0]       radicands [STAGES];
+    logic [STAGES-1:0] valids;
+    logic [STAGES-1:0] tags;
 
-    assign remainders[0] = 19'd0;
-    assign roots[0] = 18'd0;
-    assign radicands[0] = {square, 4'b0000};
-    assign valids[0] = in_valid;
-    assign tags[0] = in_tag;
-
-    // Two root bits per stage
     for (genvar stage = 0; stage < STAGES; stage++) begin : stages
-        logic [18:0] remainder_first;
-        logic [17:0] root_first;
-        logic [18:0] remainder_second;
-        logic [17:0] root_second;
+        localparam int FIRST_STEP = (stage < DOUBLE_STAGES) ? 2 * stage : stage + DOUBLE_STAGES;
 
-        always_comb begin
-            {remainder_first, root_first} = step(remainders[stage], roots[stage],
-                                                 radicands[stage][35:34], 2 * stage + 1);
-            {remainder_second, root_second} = step(remainder_first, root_first,
-                                                   radicands[stage][33:32], 2 * stage + 2);
+        logic [18:0] remainder;
+        logic [17:0] partial_root;
+        logic [35:0] radicand;
+        logic        valid;
+        logic        tag;
+        logic [18:0] remainder_next;
+        logic [17:0] root_next;
+        logic [35:0] radicand_next;
+
+        if (stage == 0) begin : first
+            assign remainder = 19'd0;
+            assign partial_root = 18'd0;
+            assign radicand = {square, 4'b0000};
+            assign valid = in_valid;
+            assign tag = in_tag;
+        end else begin : later
+            assign remainder = remainders[stage - 1];
+            assign partial_root = roots[stage - 1];
+            assign radicand = radicands[stage - 1];
+            assign valid = valids[stage - 1];
+            assign tag = tags[stage - 1];
+        end
+
+        if (stage < DOUBLE_STAGES) begin : two_bits
+            logic [18:0] remainder_half;
+            logic [17:0] root_half;
+
+            assign {remainder_half, root_half} = step(remainder, partial_root, radicand[35:34], FIRST_STEP + 1);
+            assign {remainder_next, root_next} = step(remainder_half, root_half, radicand[33:32], FIRST_STEP + 2);
+            assign radicand_next = radicand << 4;
+        end else begin : one_bit
+            assign {remainder_next, root_next} = step(remainder, partial_root, radicand[35:34], FIRST_STEP + 1);
+            assign radicand_next = radicand << 2;
         end
 
         always_ff @(posedge clk) begin
-            remainders[stage + 1] <= remainder_second;
-            roots[stage + 1] <= root_second;
-            radicands[stage + 1] <= radicands[stage] << 4;
-            tags[stage + 1] <= tags[stage];
+            remainders[stage] <= remainder_next;
+            roots[stage] <= root_next;
+            radicands[stage] <= radicand_next;
+            tags[stage] <= tag;
         end
 
         always_ff @(posedge clk) begin
             if (!reset_n)
-                valids[stage + 1] <= 1'b0;
+                valids[stage] <= 1'b0;
             else
-                valids[stage + 1] <= valids[stage];
+                valids[stage] <= valid;
         end
     end
 
-    assign out_valid = valids[STAGES];
-    assign out_tag = tags[STAGES];
-    assign root = roots[STAGES];
+    assign out_valid = valids[STAGES - 1];
+    assign out_tag = tags[STAGES - 1];
+    assign last_tag = tags[STAGES - 2];
+    assign root = roots[STAGES - 1];
 
 endmodule

@@ -46,3 +46,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after floorplan and placement"
+
+# SRAM input pins whose Liberty limit of 0.04 ns no cell can drive
+[[timing.macro_pin]]
+name = ["u_profile_*.u_sram/addr0*", "u_profile_*.u_sram/addr1*", "u_profile_*.u_sram/wmask0*",
+        "u_tile*.u_sram/addr0*", "u_tile*.u_sram/addr1*", "u_tile*.u_sram/wmask0*"]
+reason = "the memories' Liberty sets 0.04 ns on address and mask pins, beyond every buffer of the kit; the SDC's 0.5 ns transition limit holds them"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain where it passes from axi_clk flops to clk flops"
