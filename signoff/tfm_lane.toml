@@ -29,12 +29,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # Lane port budgets, derived from the top's wires in doc/plan.rst
 [[timing.port]]
 name = ["fetch_xz*", "fetch_tangent*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 7.0]
 
 [[timing.port]]
 name = ["fetch_addr*", "fetch_read"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 7.0]
 
 [[timing.port]]
@@ -42,6 +42,12 @@ name = ["job_*", "res_*", "cfg_*", "rst_n"]
 modes = ["func", "shift"]
 input_ns = [0.2, 6.0]
 output_ns = [0.0, 6.0]
+
+# Scan data enters from a top register in functional mode too
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.2, 6.0]
 
 [[timing.port]]
 name = ["scan_*"]

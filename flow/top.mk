@@ -1,0 +1,90 @@
+# Top level flow, synthesis to detailed placement
+
+.PHONY: synth-top floorplan-top place-top check-top
+
+TOP := build/tfm
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TOP_SDC := constraints/tfm.sdc
+TOP_SRAM_LIBS := $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib)
+
+# Lane views from abstract-lane; another folder of views can stand in while the lane is not built
+LANE_VIEW_DIR ?= build/tfm_lane/views
+TOP_LANE_VIEWS := $(LANE_VIEW_DIR)/tfm_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEW_DIR)/tfm_lane_$(corner).lib)
+TOP_RUN = LEVEL=tfm LANE_VIEW_DIR=$(LANE_VIEW_DIR)
+TOP_SETUP := flow/common.tcl flow/top/views.tcl
+TOP_TIMING := $(foreach mode,func shift,$(TOP)/reports/6_detail_place_$(mode)_worst.txt)
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/6_detail_place.odb $(TOP_TIMING) $(TOP)/reports/placed.png
+
+check-top: $(TOP)/6_detail_place.odb
+	@echo "check-top: floorplan targets on the placed top"
+	$(TOP_RUN) $(OPENROAD) scripts/check_floorplan_top.tcl | tee $(TOP)/logs/check_floorplan.log
+
+# Top stamps: each holds the hashes of its stage's inputs
+$(TOP)/stamps/1_synth: FORCE
+	@$(STAMP) $@ flow/synth.tcl flow/common.tcl design.json $(TOP_RTL)
+
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_LANE_VIEWS) FORCE
+	@$(STAMP) $@ flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/1_synth.v \
+		$(TOP_LANE_VIEWS)
+
+$(TOP)/stamps/3_pdn: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/top/pdn.tcl $(TOP_SETUP) $<
+
+$(TOP)/stamps/4_scan: $(TOP)/3_pdn.odb FORCE
+	@$(STAMP) $@ flow/scan_replace.tcl flow/common.tcl $<
+
+$(TOP)/stamps/5_global_place: $(TOP)/4_scan.odb FORCE
+	@$(STAMP) $@ flow/top/global_place.tcl flow/top/pins.tcl flow/scan_stitch.tcl $(TOP_SETUP) $(TOP_SDC) \
+		$(TOP_LANE_VIEWS) $<
+
+$(TOP)/stamps/6_detail_place: $(TOP)/5_global_place.odb FORCE
+	@$(STAMP) $@ flow/top/detail_place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LANE_VIEWS) $<
+
+$(TOP)/stamps/timing: $(TOP)/6_detail_place.odb FORCE
+	@$(STAMP) $@ flow/top/timing.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LANE_VIEWS) $<
+
+$(TOP)/stamps/image: $(TOP)/6_detail_place.odb FORCE
+	@$(STAMP) $@ flow/top/image.tcl $<
+
+# Top stages
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
+	@mkdir -p $(TOP)/logs
+	@echo "synth-top: yosys on $(words $(TOP_RTL)) RTL files, tfm_lane as a black box"
+	LEVEL=tfm RTL_FILES="$(TOP_RTL)" BLACKBOXES=tfm_lane MACRO_LIBS="$(strip $(TOP_SRAM_LIBS))" \
+		yosys -c flow/synth.tcl > $(TOP)/logs/1_synth.log || { tail -n 20 $(TOP)/logs/1_synth.log; exit 1; }
+	@grep '^synth:' $(TOP)/logs/1_synth.log
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
+	@mkdir -p $(TOP)/logs
+	@echo "floorplan-top: outline, macros, rows, taps, pins"
+	$(TOP_RUN) $(OPENROAD) flow/top/floorplan.tcl | tee $(TOP)/logs/2_floorplan.log
+
+$(TOP)/3_pdn.odb: $(TOP)/stamps/3_pdn
+	@echo "floorplan-top: power grid"
+	$(TOP_RUN) $(OPENROAD) flow/top/pdn.tcl | tee $(TOP)/logs/3_pdn.log
+
+$(TOP)/4_scan.odb: $(TOP)/stamps/4_scan
+	@echo "place-top: scan flops"
+	$(TOP_RUN) $(OPENROAD) flow/scan_replace.tcl | tee $(TOP)/logs/4_scan.log
+
+$(TOP)/5_global_place.odb: $(TOP)/stamps/5_global_place
+	@echo "place-top: timing-driven global placement, pins, scan chains"
+	$(TOP_RUN) $(OPENROAD) flow/top/global_place.tcl | tee $(TOP)/logs/5_global_place.log
+
+$(TOP)/6_detail_place.odb: $(TOP)/stamps/6_detail_place
+	@echo "place-top: repair, detailed placement and placed timing"
+	$(TOP_RUN) $(OPENROAD) flow/top/detail_place.tcl | tee $(TOP)/logs/6_detail_place.log
+
+$(TOP_TIMING): $(TOP)/stamps/timing
+	@echo "place-top: placed timing, mode $(word 4,$(subst _, ,$(notdir $@)))"
+	$(TOP_RUN) MODE=$(word 4,$(subst _, ,$(notdir $@))) $(OPENROAD) flow/top/timing.tcl \
+		| tee $(TOP)/logs/timing_$(word 4,$(subst _, ,$(notdir $@))).log
+
+$(TOP)/reports/placed.png: $(TOP)/stamps/image
+	@echo "place-top: picture of the placed top"
+	$(TOP_RUN) xvfb-run -a openroad -no_init -no_splash -threads $(THREADS) -gui flow/top/image.tcl \
+		> $(TOP)/logs/image.log 2>&1 || { tail -n 20 $(TOP)/logs/image.log; exit 1; }

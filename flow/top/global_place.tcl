@@ -1,0 +1,32 @@
+# Top global placement
+source flow/common.tcl
+source flow/top/views.tcl
+source flow/top/pins.tcl
+
+# Target density of the top's cells
+# The top's cells fill about a quarter of its rows, so the density sets how closely the placer packs
+# them round their pins rather than how full the rows get.
+set density 0.55
+
+open_stage 4_scan.odb
+read_constraints constraints/tfm.sdc
+set_placement_rc
+
+# A tie cell beside some cells breaks the n-well rule (npc.2), so it keeps one site clear on each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Spread the cells, then place the pins next to their cells
+puts "global place: first pass without pins"
+global_placement -skip_io -density $density
+place_top_pins
+
+# Place again, timing-driven, with the pins fixed
+puts "global place: timing-driven pass"
+global_placement -timing_driven -density $density
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_stage_timing 5_global_place
+finish_stage 5_global_place
