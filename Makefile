@@ -13,9 +13,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP = scripts/stamp.sh
 
-.PHONY: all synth-lane floorplan-lane place-lane abstract-lane check-lane ci-lane FORCE
+.PHONY: all test synth-lane floorplan-lane place-lane abstract-lane check-lane ci-lane FORCE
 
 all: place-lane abstract-lane
+
+# The project's test suite, which CI runs
+test:
+	scripts/test.sh
 
 # Lane
 LANE := build/tfm_lane
