@@ -4,7 +4,7 @@ Integration notes
 kaifeng-tfm is delivered as one hard block, ``tfm``, with its four lane
 instances and six SRAMs inside. This page tells you what the chip must give the
 block and what it can expect from it. The ports and registers are specified in
-:doc:`interface`, and the floorplan, clocks and power grid in :doc:`plan`.
+`interface <interface.rst>`__, and the floorplan, clocks and power grid in `plan <plan.rst>`__.
 
 Clocks
 ------

@@ -3,7 +3,7 @@ kaifeng-tfm interface
 
 This document gives everything that is seen at the ports and registers of the
 top level ``tfm`` and of the lane ``tfm_lane``. The function and the number
-formats are in :doc:`plan`. All signals are active high unless their name ends
+formats are in `plan <plan.rst>`__. All signals are active high unless their name ends
 in ``_n``. A cycle is a cycle of ``clk`` unless it is called an AXI cycle.
 
 Top-level ports

@@ -11,7 +11,7 @@ periods. Delays leave the block in tiles of 1,024 for the beamformer.
 The block is implemented in sky130hd at 100 MHz. The top level ``tfm`` holds
 four instances of the hardened lane ``tfm_lane``, four profile SRAMs and two
 tile SRAMs. What you see at the ports and registers is specified in
-:doc:`interface`. This document is the specification of the function, its
+`interface <interface.rst>`__. This document is the specification of the function, its
 number formats, the lane pipeline, the floorplan, the clocks and the power
 grid.
 
@@ -255,25 +255,30 @@ arbitration.
    * - S2
      - SRAM read, data after the falling edge, registered at the lane pins
    * - S3
-     - 16-bit legs, 12-bit legs and tangent
+     - 16-bit and 12-bit legs, with the rounding constant in the subtracting adder; the 12-bit tangent recoded into radix-4 Booth digits
    * - S4
-     - eight 12 x 12 projection products
+     - each projection as the Booth rows of its two 12 x 12 products and the rounding constant, compressed to three rows
    * - S5
-     - sums and rounding to the four 12-bit projections
+     - the three-row sums, rounded and saturated to the four 12-bit projections
    * - S6
-     - four squares
+     - the four squares as carry-save rows, and at2, bt2, alen2, blen2 as two rows each
    * - S7
-     - the two squared lengths
+     - the two-row sums: at2, bt2, alen2, blen2
    * - S8
-     - ``s1sq * at2`` and ``s2sq * bt2``
+     - ``at2 * blen2`` and ``bt2 * alen2`` as three carry-save rows each
    * - S9
-     - each times the low and the high 12 bits of the other leg's squared length
+     - the two 46-bit products
    * - S10
-     - ``left`` and ``right``
+     - each times ``s1sq`` or ``s2sq`` as three carry-save rows
    * - S11
-     - sign of the residual
+     - the sign of ``left - right`` from the six rows, a carry-free zero test for the case of two negative projections, and the sign table
    * - S12
      - bracket update and context write-back; a finished context hands its legs to the finish unit and is reloaded from the job queue
+
+Each wide product leaves carry-save rows in its first stage and is added in the
+stage after it, so that no stage holds both a multiplier tree and a long
+carry-propagate adder. The slowness digits are recoded one cycle ahead, which
+is safe because ``cfg_`` is constant during a frame.
 
 The loop is 13 stages, one below the limit of 14. Write-back is in S12 and a
 context's next slot comes W >= 13 cycles after its last, so no bypass is
@@ -283,9 +288,11 @@ cycle; an idle context is loaded in its S12 slot when the job queue holds a
 job. When the finish unit cannot accept, the context keeps lo and the count of
 7 and repeats its eighth probe in its next slot. No slot is lost to a reload.
 
-The finish unit squares the legs, takes one root per cycle for a leg (so one
-pair every two cycles, against one pair every eight cycles that a full lane
-produces), multiplies by s1 or s2, adds, rounds and saturates. Results enter a
+The finish unit squares the legs in carry-save form, takes one root per cycle
+for a leg (so one pair every two cycles, against one pair every eight cycles
+that a full lane produces), multiplies by s1 or s2, adds, rounds and
+saturates. The root takes 14 stages, two bits a stage for the first four and
+one bit a stage after, and a pair takes 22 cycles from acceptance to the FIFO. Results enter a
 4-entry FIFO behind the ``res_`` port. The finish unit accepts a pair only
 while the pairs it holds and the FIFO's entries leave room for it, so the FIFO
 never overflows.
@@ -377,6 +384,84 @@ into core registers at the start handshake, and the lanes' ``cfg_`` ports and
 the distributor use that copy. The element table is not copied. Instead,
 writes to the table and to the settings during a frame are answered with
 SLVERR and not applied.
+
+Size
+~~~~
+
+The first synthesis of the lane at CONTEXTS 16 gave 29,673 cells with a
+delay-relaxed mapping, and about 36,000 with the flow's mapping. The loop's
+stages did not meet the slow corner, so the wide products were split into
+carry-save stages, and the flow maps for delay. The lane now synthesizes to
+44,528 cells (36,015 without buffers and inverters, 4,935 flops) at CONTEXTS
+13, and to 45,576 at CONTEXTS 16. Each context costs about 350 cells, and
+CONTEXTS 13 comes nearest the estimate of 18,000 cells, so CONTEXTS is 13, the
+loop depth. The lane is about 2.5 times its estimate, because the 62-bit cross
+products and the finish unit's root dominate, not the contexts. The top
+synthesizes to 19,663 cells (17,234 without buffers and inverters, 3,808
+flops), against its estimate of 13,000. Both stay under the specification's
+synthesized cell limits of 54,000 (lane) and 39,000 (top).
+
+Floorplan
+~~~~~~~~~
+
+The lane is sized from its synthesized cell area at 50% utilization, scan
+flops, taps and endcaps counted. Its height is chosen so that the top comes out
+at 1.4:1, because the lane band and the lane width set both sides of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value (um)
+   * - lane core area
+     - (cells + scan twins + endcaps) / (0.50 - tap share)
+     - 661,100
+   * - lane outline
+     - 384 rows of 2.72 um, width from the area, snapped to two sites
+     - 642.16 x 1,055.36
+   * - lane band
+     - 2 x lane height + 29.92 channel
+     - 2,140.64
+   * - profile column
+     - 479.78 + 2 x 140 strip, on the site grid
+     - 759.92
+   * - profile gaps
+     - (band - 4 x 397.5) / 3, with the SRAM tops on the 6.9 um grid
+     - about 183
+   * - south strip
+     - streamer band 54.92 + tile memory 416.54 + writer band 50.78
+     - 522.24
+   * - north strip
+     - register file, element table, frame control, loader
+     - 190.4
+   * - die
+     - (2 x 642.16 + 769.12) by (2 x 1,055.36 + 753.44)
+     - 2,053.44 x 2,864.16 (1.39:1)
+
+The west lanes are placed R0 with their pins on the east edge, and the east
+lanes MY, so that every lane's port edge faces the column. The profile
+memories are stacked north to south as ``u_profile_xz0``,
+``u_profile_tangent0``, ``u_profile_xz1`` and ``u_profile_tangent1``, R0, so
+that port 0 (bottom and left edges) faces the west lanes and port 1 (top and
+right edges) the east lanes. Each copy then lies within the height of the two
+lanes it serves. The gaps between the memories have rows with taps, so that
+every read-data pin gets a buffer within about 100 um. The tile memories stand
+side by side in the south strip, mirrored (MX) so that port 0 faces the writer
+band to the north and port 1 faces the streamer band and the ``tile_`` pins on
+the south edge. The 60 um gap between them carries their side pins. Every
+macro has a 10 um halo.
+
+Power grid
+~~~~~~~~~~
+
+The lanes have met1 rails and met4 straps of 1.6 um at a 51.5 um pitch, which
+are their supply pins. The top has met1 rails, met4 straps of 1.6 um at
+55.2 um over its own logic, and met5 straps of 3.2 um at 54.4 um across the
+whole die, joined to the met4 pins of the lanes and the SRAMs. The grid is fed
+at the strap ends on the die edge, where the chip's ring is. The 3% static drop
+is shared as 2.0% for the top, to the lanes' and SRAMs' pins with 8 mW per
+SRAM, and 1.0% inside a lane.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
