@@ -1447,6 +1447,7 @@ module tfm_tb;
     endtask
 
     task automatic test_ends();
+        string names [2] = '{"ties", "long"};
         load_case("ends");
         if (!case_has_saturation())
             fail("case ends holds no delay of 32767");
@@ -1454,6 +1455,14 @@ module tfm_tb;
         program_case();
         load_profile();
         run_frame();
+
+        // Run the exact ties and the long legs on the same reset
+        foreach (names[i]) begin
+            load_case(names[i]);
+            program_case();
+            load_profile();
+            run_frame();
+        end
     endtask
 
     // Stop the phase with the AXI master idle
