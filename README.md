@@ -38,8 +38,8 @@ in.
 | hold at the fast corner | no violation | not run | |
 | IR drop | 3% (2.0% top, 1.0% lane) | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| coverage, lines and branches | 90% | top 99.7% and 97.4%, lane 100% and 95.2% | `make test` on 5a23fbe |
-| mutants caught, all and control | 85% and 70% | top 90% and 85%, lane 93% and 100% | `make test` on 5a23fbe |
+| coverage, lines and branches | 90% | top 99.7% and 98.7%, lane 100% and 98.8% | `make test` on c865f92 |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `make test` on c865f92 |
 
 ## What is closed and what is open
 
@@ -52,9 +52,17 @@ the flow of both levels through detailed placement with scan.
 Open: clock trees, routing, GDS and the hand-off views; `signoff run` on the
 full set of checks; the scan shift simulation, the four-state simulation,
 flat timing across both levels, the insertion and skew script and the IR-drop
-sum. Mutants that survive the current draw are listed in the CI log; those
-that change no port-visible behaviour are noted there too. `make signoff`
-does not exist yet.
+sum. `make signoff` does not exist yet.
+
+Five mutants of the top's draw survive. Analysis, not a run, suggests the
+ports cannot show any of them. The zero test in the lane's sign stage
+(rtl/tfm_lane_probe.sv:611) changes only where the less-than test already
+decides. Two idle contexts that issue reads (rtl/tfm_lane_contexts.sv:52) and
+a profile memory's port-0 select held active (rtl/tfm_profile_ram.sv:27) add
+only SRAM reads whose data is discarded. A result-link credit reset to one
+(rtl/tfm_column_stage.sv:53) gives a lane a credit that it never needs, since
+the tile writer drains one result a cycle and no run filled a top result
+buffer beyond two entries. That last point is measured, not proved.
 
 ## Using the repository
 
@@ -65,7 +73,7 @@ project configures it in `signoff/` and writes none of its checks.
 
 | command | what it does |
 |---|---|
-| `make test` | the test suite that CI runs (about 15 minutes on 15 cores) |
+| `make test` | the test suite that CI runs (about 14 minutes on 15 cores) |
 | `make place-lane abstract-lane` | the lane from synthesis to detailed placement, and its views |
 | `make place-top check-top` | the top with the lane's views, and its floorplan check |
 | `scripts/run_bench.sh` | the top-level testbench alone |
