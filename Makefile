@@ -13,13 +13,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP = scripts/stamp.sh
 
-.PHONY: all test synth-lane floorplan-lane place-lane abstract-lane check-lane ci-lane FORCE
+.PHONY: all test setup synth-lane floorplan-lane place-lane abstract-lane check-lane ci-lane FORCE
 
 all: place-lane abstract-lane
 
 # The project's test suite, which CI runs
 test:
 	scripts/test.sh
+
+# Packages that the flow needs beyond the EDA tools: xvfb for the layout pictures
+setup:
+	apt-get update -q
+	apt-get install -y -q xvfb
 
 # Lane
 LANE := build/tfm_lane

@@ -69,7 +69,8 @@ buffer beyond two entries. That last point is measured, not proved.
 You need the machine's EDA tools on PATH (Yosys with read_slang, OpenROAD,
 Verilator, Python 3) and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 The project's sign-off tool is `signoff`, installed on the machine; the
-project configures it in `signoff/` and writes none of its checks.
+project configures it in `signoff/` and writes none of its checks. Run
+`make setup` once on a new machine: the layout pictures need xvfb.
 
 | command | what it does |
 |---|---|
