@@ -153,3 +153,116 @@ test or run that covers it. The runs named in the last column are listed in
      - A partial tile sends ceil(delays / 2) beats with ``tile_last`` on the
        last, and an unused upper half-word is 0.
      - Bench run ``test=grids``.
+
+Floorplan after the lane grew
+-----------------------------
+
+The lane grew to 642.16 x 1,055.36 um after scan insertion, and the die to
+2,053.44 x 2,864.16 um, so the floorplan, the budgets across the lane
+boundary, the clock tree and the power plan were worked through again with
+those sizes. Delays are at the slow corner from the kit's Liberty tables and
+the wire resistance and capacitance of the platform.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The profile memories have a typical view only, derated 10% (0.53 ns
+       from clock to read data). The kit's own cells are 1.5 to 2.0 times
+       slower at ss_100C_1v60 than at tt_025C_1v80, which would give 0.73 to
+       0.97 ns. With the memory's clock 0.35 ns late within the skew window,
+       read data reaches a lane pin at 7.28 to 7.52 ns against the 7.0 ns
+       that the lane's constraints leave outside it.
+     - serious
+     - None in the budget, because the lane is signed off with it. The lane
+       uses about 0.85 ns of its 3.0 ns share, since the pin register
+       captures the data, so the path across both levels keeps about 1.3 ns.
+       Flat timing times the whole path with the built clock tree. Every
+       figure that crosses a memory rests on the derated typical view and is
+       an estimate.
+     - ``scripts/flat_timing.sh`` on the routed top (runs/runs.rst).
+   * - 19
+     - The trunk cannot run over the profile macros: they block met1 to met4,
+       and met5 runs east-west with the power straps. Each macro crossing
+       adds about 500 um of detour, 0.12 to 0.36 ns on every sink.
+     - minor
+     - The trunk buffers stand in the gaps between the memories, and the
+       router takes the wires through the strips. Insertion was measured with
+       the detour.
+     - Clock tree stage arrivals and ``scripts/clock_insertion.sh``.
+   * - 20
+     - The 6.0 ns insertion limit is not split between the levels. A lane at
+       its own 3.5 ns limit with 2.1 to 2.8 ns at the top breaks it.
+     - minor
+     - The lane's tree gives 1.85 to 2.04 ns, and the top's branches are
+       balanced against that figure from the lane's timing view.
+     - ``scripts/clock_insertion.sh`` (insertion at both levels).
+   * - 21
+     - Port 1 of a profile memory is not on its top and right edges only:
+       ``addr1[7:4]`` lie on the bottom edge. On the mirrored tile memories,
+       ``addr1[8:7]`` face the writer band, and only half of the side pins
+       face the 60 um gap.
+     - minor
+     - The floorplan check reads each pin edge from the placed geometry with
+       its orientation. The pins that face away are reached through the free
+       south strip beside the tiles.
+     - Floorplan check (``make check-top``) and the top's routing.
+   * - 22
+     - One lane layout serves the R0 and the MY lanes, which read from
+       opposite macro edges, so fetch wires reach 719 to 919 um against the
+       540 um that the budget assumed.
+     - minor
+     - The fetch paths are timed across both levels with their real wires.
+     - ``scripts/flat_timing.sh``.
+   * - 23
+     - The 140 um strips are not derived from a track count. About 257 nets
+       cross the west strip at a cut through ``u_profile_tangent0`` against
+       about 337 usable vertical tracks, and 399 if lane 0's link pins sit
+       low on its edge.
+     - serious
+     - The strips are widened to 200 um (about 435 met2 and 217 met4
+       tracks each), after the top with 140 um strips routed globally only
+       with margins of 0.05 on met2 and did not converge in detailed routing.
+       A region that held the register file in the north strip was tried
+       first and dropped, since it made the top's wires 54% longer.
+     - Global and detailed route of the top (runs/runs.rst, top 6 to 8).
+   * - 24
+     - A read-data buffer 100 um from a memory pin loads it with 28.4 fF
+       (met3 and a buf_8 input), above the pin's 27.56 fF limit.
+     - minor
+     - Repair sizes and places the buffers against the pin's limit, and
+       sign-off checks it.
+     - ``signoff run`` on the top, capacitance group.
+   * - 25
+     - The plan gives no lane power, so the 2.0% and 1.0% split of the IR
+       drop cannot be checked from it. The top's share holds up to about
+       246 mW a lane.
+     - minor
+     - The IR-drop sum adds the lane's own drop to the top's, with both
+       levels' power computed at an assumed activity of 0.2 (about 58 mW a
+       lane), and the result is held to 3%.
+     - ``scripts/ir_drop.sh``.
+   * - 26
+     - The die's derivation leaves 9.2 um in x and 10.88 um in y unassigned.
+     - minor
+     - The plan's table now gives the core margins.
+     - doc/plan.rst, Floorplan.
+   * - 27
+     - The throughput estimate still counts 64 contexts. At 13 contexts a
+       lane there are 52, and the estimate of about 33,400 cycles stands.
+     - minor
+     - The plan's text is corrected.
+     - Bench run ``test=workload``.
+   * - 28
+     - The lane's met4 straps at 51.5 um drift off the 0.92 um track grid and
+       block a further track at about half of their positions.
+     - minor
+     - None. The loss is 12 to 25 of 688 tracks, and the lane routed with no
+       violations.
+     - Lane detailed route and DRC in ``signoff run``.

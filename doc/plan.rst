@@ -318,7 +318,7 @@ Throughput
 
 A frame of 256 pixels by 64 elements is 16,384 delays of 8 probes each. Four
 lanes issue four probes per cycle, so the steady state is one delay every two
-cycles, 32,768 cycles. Filling 64 contexts adds about 64 cycles, the loop and
+cycles, 32,768 cycles. Filling the 52 contexts of four lanes adds about 52 cycles, the loop and
 the finish unit about 35, and the last tile, whose words complete out of order
 and can only leave once it is full, 512 cycles. The estimate is about 33,400
 cycles against the limit of 34,000. The frame time is counted from the start
@@ -405,8 +405,10 @@ Floorplan
 ~~~~~~~~~
 
 The lane is sized from its synthesized cell area at 50% utilization, scan
-flops, taps and endcaps counted. Its height is chosen so that the top comes out
-at 1.4:1, because the lane band and the lane width set both sides of the die:
+flops, taps and endcaps counted. Its height was chosen so that the top came out
+at 1.4:1, because the lane band and the lane width set both sides of the die.
+The column strips were widened afterwards for routing, which took the die to
+1.32:1:
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +426,8 @@ at 1.4:1, because the lane band and the lane width set both sides of the die:
      - 2 x lane height + 29.92 channel
      - 2,140.64
    * - profile column
-     - 479.78 + 2 x 140 strip, on the site grid
-     - 759.92
+     - 479.78 + 2 x 200 strip, on the site grid
+     - 879.98
    * - profile gaps
      - (band - 4 x 397.5) / 3, with the SRAM tops on the 6.9 um grid
      - about 183
@@ -435,9 +437,12 @@ at 1.4:1, because the lane band and the lane width set both sides of the die:
    * - north strip
      - register file, element table, frame control, loader
      - 190.4
+   * - core margins
+     - 10 sites on each side, 2 rows at the bottom and top
+     - 4.6 and 5.44
    * - die
-     - (2 x 642.16 + 769.12) by (2 x 1,055.36 + 753.44)
-     - 2,053.44 x 2,864.16 (1.39:1)
+     - (2 x 642.16 + 879.98 + 2 x 4.6) by (522.24 + 2,140.64 + 190.4 + 2 x 5.44)
+     - 2,173.50 x 2,864.16 (1.32:1)
 
 The west lanes are placed R0 with their pins on the east edge, and the east
 lanes MY, so that every lane's port edge faces the column. The profile
@@ -451,6 +456,13 @@ side by side in the south strip, mirrored (MX) so that port 0 faces the writer
 band to the north and port 1 faces the streamer band and the ``tile_`` pins on
 the south edge. The 60 um gap between them carries their side pins. Every
 macro has a 10 um halo.
+
+Every north-south wire of the top passes the lane band in the two column
+strips, since the lanes and the macros block met1 to met4 and met5 runs east to
+west. About 690 nets cross the middle of the north lanes, so each strip is
+200 um wide, with about 435 met2 and 217 met4 tracks. With 140 um strips the
+top routed globally only with margins of 0.05 on met2, and detailed routing
+did not converge in the west strip.
 
 Power grid
 ~~~~~~~~~~
@@ -479,7 +491,7 @@ budgets count from the mean clock arrival, as at the top.
    * - ``fetch_addr``, ``fetch_read``
      - 7.0 (output)
      - The address must reach the SRAM pin within the cycle. Outside the
-       lane it crosses the 140 um strip and up to 400 um of column wire, and a
+       lane it crosses the 200 um strip and up to 400 um of column wire, and a
        west lane's address passes the load multiplexer: about 2.5 ns at the
        slow corner with the SRAM's setup, so 7.0 ns leaves margin for the top.
    * - ``fetch_xz``, ``fetch_tangent``

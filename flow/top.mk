@@ -3,6 +3,13 @@
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top check-top
 
 TOP := build/tfm
+
+# Thread counts of the top's stages
+# Placement and routing give the same result only at the same thread count, so both are fixed.
+TOP_THREADS := 8
+TOP_ROUTE_THREADS := 12
+OPENROAD_TOP = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+OPENROAD_TOP_ROUTE = openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TOP_SDC := constraints/tfm.sdc
 TOP_SRAM_LIBS := $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
@@ -86,43 +93,43 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
 	@mkdir -p $(TOP)/logs
 	@echo "floorplan-top: outline, macros, rows, taps, pins"
-	$(TOP_RUN) $(OPENROAD) flow/top/floorplan.tcl | tee $(TOP)/logs/2_floorplan.log
+	$(TOP_RUN) $(OPENROAD_TOP) flow/top/floorplan.tcl | tee $(TOP)/logs/2_floorplan.log
 
 $(TOP)/3_pdn.odb: $(TOP)/stamps/3_pdn
 	@echo "floorplan-top: power grid"
-	$(TOP_RUN) $(OPENROAD) flow/top/pdn.tcl | tee $(TOP)/logs/3_pdn.log
+	$(TOP_RUN) $(OPENROAD_TOP) flow/top/pdn.tcl | tee $(TOP)/logs/3_pdn.log
 
 $(TOP)/4_scan.odb: $(TOP)/stamps/4_scan
 	@echo "place-top: scan flops"
-	$(TOP_RUN) $(OPENROAD) flow/scan_replace.tcl | tee $(TOP)/logs/4_scan.log
+	$(TOP_RUN) $(OPENROAD_TOP) flow/scan_replace.tcl | tee $(TOP)/logs/4_scan.log
 
 $(TOP)/5_global_place.odb: $(TOP)/stamps/5_global_place
 	@echo "place-top: timing-driven global placement, pins, scan chains"
-	$(TOP_RUN) $(OPENROAD) flow/top/global_place.tcl | tee $(TOP)/logs/5_global_place.log
+	$(TOP_RUN) $(OPENROAD_TOP) flow/top/global_place.tcl | tee $(TOP)/logs/5_global_place.log
 
 $(TOP)/6_detail_place.odb: $(TOP)/stamps/6_detail_place
 	@echo "place-top: repair, detailed placement and placed timing"
-	$(TOP_RUN) $(OPENROAD) flow/top/detail_place.tcl | tee $(TOP)/logs/6_detail_place.log
+	$(TOP_RUN) $(OPENROAD_TOP) flow/top/detail_place.tcl | tee $(TOP)/logs/6_detail_place.log
 
 $(TOP)/7_tree.odb: $(TOP)/stamps/7_tree
 	@echo "cts-top: designed trunk and lane branches, register trees, balance, setup repair"
-	$(TOP_CTS_RUN) $(OPENROAD) flow/top/cts.tcl | tee $(TOP)/logs/7_tree.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/cts.tcl | tee $(TOP)/logs/7_tree.log
 
 $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts
 	@echo "cts-top: hold repair at the fast corner"
-	$(TOP_CTS_RUN) $(OPENROAD) flow/top/hold.tcl | tee $(TOP)/logs/7_cts.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/hold.tcl | tee $(TOP)/logs/7_cts.log
 
 $(TOP)/8_global_route.odb: $(TOP)/stamps/8_global_route
 	@echo "route-top: global route, repair, antennas"
-	$(TOP_CTS_RUN) $(OPENROAD) flow/top/global_route.tcl | tee $(TOP)/logs/8_global_route.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/global_route.tcl | tee $(TOP)/logs/8_global_route.log
 
 $(TOP)/9_route.odb: $(TOP)/stamps/9_route
 	@echo "route-top: detailed route, antennas, fill"
-	$(TOP_CTS_RUN) $(OPENROAD_ROUTE) flow/detail_route.tcl | tee $(TOP)/logs/9_route.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/detail_route.tcl | tee $(TOP)/logs/9_route.log
 
 $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef $(foreach corner,slow typical fast,$(TOP)/10_final_$(corner).spef) $(TOP)/10_final.sdc &: $(TOP)/stamps/10_final
 	@echo "final-top: extraction, netlist, SPEF, DEF, SDC"
-	$(TOP_CTS_RUN) $(OPENROAD) flow/final.tcl | tee $(TOP)/logs/10_final.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/final.tcl | tee $(TOP)/logs/10_final.log
 
 $(TOP)/reports/10_final.png: $(TOP)/10_final.odb flow/top/image.tcl
 	@echo "final-top: picture of the routed top"
@@ -135,7 +142,7 @@ $(TOP)/10_final.gds: $(TOP)/stamps/gds
 
 $(TOP_TIMING): $(TOP)/stamps/timing
 	@echo "place-top: placed timing, mode $(word 4,$(subst _, ,$(notdir $@)))"
-	$(TOP_RUN) MODE=$(word 4,$(subst _, ,$(notdir $@))) $(OPENROAD) flow/top/timing.tcl \
+	$(TOP_RUN) MODE=$(word 4,$(subst _, ,$(notdir $@))) $(OPENROAD_TOP) flow/top/timing.tcl \
 		| tee $(TOP)/logs/timing_$(word 4,$(subst _, ,$(notdir $@))).log
 
 $(TOP)/reports/placed.png: $(TOP)/stamps/image

@@ -132,3 +132,23 @@ not reach that check.
      - 0
      - cell area 348,130 um2
      - `lane_02_route <lane_02_route.rst>`__
+   * - top 6
+     - ``tfm``
+     - global route, stopped
+     - +1.297 after the tree (placement estimate)
+     - 0
+     - +0.054
+     - 117,230 after five iterations (probe)
+     - not run
+     - register file and distributor held in a north region; wire length +54%
+     - `top_03_north_region <top_03_north_region.rst>`__
+   * - top 7
+     - ``tfm``
+     - global route
+     - +1.299 after the tree (placement estimate)
+     - 0
+     - +0.053
+     - 0 (first route)
+     - not run
+     - column strips 200 um, die 2,173.50 x 2,864.16 um
+     - `top_04_wide_strips <top_04_wide_strips.rst>`__

@@ -3,22 +3,28 @@ source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/pins.tcl
 
-# Outline in um, for the planned lane of 500.48 x 870.4
+# Outline in um, for the lane of 642.16 x 1055.36
 # The lane band holds two lanes above each other with a plain channel between them,
 # and the central column beside it holds the four profile macros with three equal gaps:
-#   band   = 2 x lane height + channel               = 2 x 870.4 + 29.92 = 1770.72
-#   gap    = (band - 4 x 397.5) / 3                  = 60.24
-#   column = 479.78 + 2 x strip, up to the site grid  = 759.92
-#   core   = 2 x lane width + column                 = 1760.88 wide
+#   band   = 2 x lane height + channel               = 2 x 1055.36 + 29.92 = 2140.64
+#   gap    = (band - 4 x 397.5) / 3                  = 183.55
+#   column = 479.78 + 2 x strip, up to the site grid  = 879.98
+#   core   = 2 x lane width + column                 = 2164.30 wide
 #   core   = streamer band + tile + writer band + band + north strip
-#          = 54.92 + 416.54 + 50.78 + 1770.72 + 190.4 = 2483.36 tall
+#          = 54.92 + 416.54 + 50.78 + 2140.64 + 190.4 = 2853.28 tall
 # The bands round up from 50 um to put the tile tops on the SRAM grid and the band on a row.
-# With the margins the die is 1770.08 x 2494.24 (1.41:1). Lane sizes come from the lane's
+# With the margins the die is 2173.50 x 2864.16 (1.32:1). Lane sizes come from the lane's
 # LEF, so the band, the gaps and the core follow a lane that grows or shrinks.
+#
+# Every north-south wire of the top passes the lane band in the two strips, since the lanes
+# and the macros block met1 to met4 and met5 runs east to west. About 690 nets crossed the
+# middle of the north lanes. With 140 um strips (about 300 met2 and 150 met4 tracks each) they
+# routed globally only with margins of 0.05 on met2, and detailed routing did not converge in
+# the west strip. At 200 um a strip has about 435 met2 and 217 met4 tracks.
 set margin_x 4.6
 set margin_y 5.44
 set channel 29.92
-set strip 140.0
+set strip 200.0
 set north_strip 190.4
 set writer_band 50.0
 set streamer_band 50.0

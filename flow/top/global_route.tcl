@@ -12,10 +12,11 @@ set macro_gate_area 0.06
 
 # Layer capacity adjustments
 # Vertical wires cross the lane band only in the column strips, since the lanes and
-# the profile macros block met1 to met4 and met5 runs across. About 690 nets pass the
-# middle of the north lanes there. With 0.35 on met2 the strips overflowed by 20,305
-# (5 iterations) and by 1,062 with the small margins below.
-set layer_adjustments {met1 0.2 met2 0.05 met3 0.05 met4 0.0 met5 0.0}
+# the profile macros block met1 to met4 and met5 runs across. With 140 um strips,
+# margins of 0.2 on met1 and 0.05 above routed globally but left detailed routing with
+# 7,000 violations in the west strip. The strips are now 200 um wide, and the margins
+# leave room for detailed routing again.
+set layer_adjustments {met1 0.35 met2 0.2 met3 0.1 met4 0.05 met5 0.0}
 
 # The slow corner alone, for the reason given in flow/top/cts.tcl. Hold was repaired
 # after the tree with a margin that covers the routed wires.
@@ -70,16 +71,29 @@ global_route -end_incremental -congestion_report_file $reports_dir/8_congestion_
 # About 4,000 diodes went onto the long top wires, and one of them took the AXI read path
 # from -0.07 to -1.31 ns when it came after timing repair. Timing is repaired with the
 # diodes in place instead.
+# The designed clock nets are dont_touch against repair, which also stops a diode on them
+# (ODB-0373 on clock_trunk_north), so they are released for antenna repair alone.
+set designed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} { lappend designed_nets [$net getName] }
+}
+unset_dont_touch [get_nets $designed_nets]
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+set_dont_touch [get_nets $designed_nets]
 check_placement -verbose
 
+# Repair slew and load with margins, since the diodes and the routed wires add load
 estimate_parasitics -global_routing
 puts "global route: repair_design and repair_timing with the diodes"
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -repair_tns 100
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/8_congestion_repair_timing.rpt
+
+# Route every net again
+# After about 830 buffers and 1,400 resized cells, the incremental route ended with an overflow
+# (GRT-0116), since it runs no extra iterations.
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports_dir/8_congestion_repair_timing.rpt
 check_antennas -report_file $reports_dir/8_antennas.rpt
 
 # Check the result

@@ -1,0 +1,55 @@
+Top with 200 um column strips
+=============================
+
+Every north-south wire of the top passes the lane band in the two column
+strips. With 140 um strips about 690 nets crossed the middle of the north
+lanes, the top routed globally only with margins of 0.2 on met1 and 0.05 or
+less above, and detailed routing did not converge there (run top 5). A region
+that held the register file in the north strip emptied the strips but made the
+wires 54% longer (run top 6). The strips are now 200 um wide, which puts about
+435 met2 and 217 met4 tracks in each, and the rest of the flow is that of run
+top 5: timing-driven global placement with the soft blockages over the macro
+channels, the designed clock tree, and hold repair at the fast corner.
+
+The die grows from 2,053.44 to 2,173.50 um in width, so its aspect falls from
+1.39:1 to 1.32:1. The floorplan check accepts 1.3 to 1.5 for the
+specification's "about 1.4:1".
+
+Placement and clock tree
+------------------------
+
+Placed timing at the slow corner with ideal clocks has no negative slack.
+The tree's designed part and the balance by pad buffers::
+
+    cts: mean arrivals lanes 4.172, core 4.164, AXI 4.237 ns, target 4.178 ns
+    cts: 5 pad buffers
+
+After the tree, setup is +1.299 ns with placement parasitics, and hold
+repair at the fast corner found 11 endpoints and added 9 buffers (+0.053 ns).
+
+Global route
+------------
+
+With margins of 0.35, 0.2, 0.1 and 0.05 on met1 to met4, a separate
+five-iteration route with ``-allow_congestion`` left an overflow of 817, where
+run top 5 had 20,305 with the same iterations and 0.5, 0.35 and 0.1. The full
+route converged with none::
+
+    met1            443825         93724           21.12%             0 /  0 /  0
+    met2            504254        139170           27.60%             0 /  0 /  0
+    met3            402866         72354           17.96%             0 /  0 /  0
+    met4            276844         51767           18.70%             0 /  0 /  0
+    met5             74333          6578            8.85%             0 /  0 /  0
+    Total          1702122        363593           21.36%             0 /  0 /  0
+
+The first pass of the stage stopped in antenna repair::
+
+    [INFO GRT-0012] Found 1173 antenna violations.
+    [INFO GRT-0302] Inserted 925 jumpers for 829 nets.
+    [INFO GRT-0012] Found 722 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clock_trunk_north
+
+The trunk now runs further down the wider column, and its net broke the
+antenna rule for the first time. The designed clock nets are dont_touch so that
+repair leaves them alone, and that also refused the diode. They are now
+released for antenna repair alone and set dont_touch again after it.

@@ -41,7 +41,7 @@ not an extraction.
 | IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.570% VPWR, 0.580% VGND (top 0.56%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top after global route |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
 | lane utilization | starts at 50% | 50.0% placed, 54.7% routed with taps | lane 3, `scripts/ir_drop.sh` |
-| die aspect | about 1.4:1 | 2,053.44 x 2,864.16 um, 1.39:1 | top 3 |
+| die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 7 |
 | channels between lanes | at most 30 um | 29.92 um | top 3 |
 | pin edges, macro orientation, layers | as planned | 42 of 42 floorplan checks | top 3 |
 | scan chains, balanced within 10% | 4 per lane, 4 at the top | lane 1,233 to 1,234 flops, top 952 to 953 | lane 5, top 4 |
@@ -65,10 +65,13 @@ shift, four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The top's detailed route, which had not converged after seven iterations
-  (7,015 violations) and was stopped, and therefore the top's GDS, hand-off views and
-  sign-off run, and flat timing, insertion and scan shift on the routed top
-  (all three ran on the top after global route).
+- The top's detailed route. With 140 um column strips it had not converged
+  after seven iterations (7,015 violations, run top 5); a region that held the
+  register file in the north strip made the wires 54% longer (top 6); the
+  strips are now 200 um wide (top 7). Until the top is routed, its GDS,
+  hand-off views and sign-off run, and flat timing, insertion and scan shift
+  on the routed top stay open (all three ran on the top of run top 5 after
+  global route).
 - Clock skew across both levels (1.132 ns against 0.7 ns), most of it inside
   the AXI tree, and the hold misses it causes at the fast corner (-0.168 ns).
   Hold is repaired only on placement estimates so far.
