@@ -7,7 +7,7 @@ TOP := build/tfm
 # Thread counts of the top's stages
 # Placement and routing give the same result only at the same thread count, so both are fixed.
 TOP_THREADS := 8
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 14
 OPENROAD_TOP = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 OPENROAD_TOP_ROUTE = openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -53,3 +53,42 @@ The trunk now runs further down the wider column, and its net broke the
 antenna rule for the first time. The designed clock nets are dont_touch so that
 repair leaves them alone, and that also refused the diode. They are now
 released for antenna repair alone and set dont_touch again after it.
+
+The second pass stopped at the last route of the stage. Repair after the
+diodes resized 1,362 cells and added 542 buffers for 1,661 slew and 48 load
+misses at 25% margins, and the incremental route that followed, which runs no
+extra iterations, ended with an overflow (``GRT-0116``). The stage now routes
+every net again after repair, with 50 extra iterations, and that converged
+after 39::
+
+    met1            443732        104233           23.49%             0 /  0 /  0
+    met2            504254        141195           28.00%             0 /  0 /  0
+    met3            402866         68114           16.91%             0 /  0 /  0
+    met4            276844         53212           19.22%             0 /  0 /  0
+    met5             74333          6079            8.18%             0 /  0 /  0
+    Total          1702029        372833           21.91%             0 /  0 /  0
+
+    8_global_route: worst setup slack -0.018 ns, TNS -0.018 ns
+
+The one endpoint left is ``profile_valid_reg`` from the ``prof_valid`` port,
+on the global-route estimate.
+
+Detailed route
+--------------
+
+Detailed routing at 12 threads converged in 38 minutes::
+
+    iteration    0       1       2       3      4    5 to 8    9     10
+    violations   24,754  14,202  13,090  3,588  687  77 to 29  29    0
+
+Its first antenna round then stopped on the same guard as global route did::
+
+    [INFO ANT-0002] Found 484 net violations.
+    detail route: antenna repair, round 1
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clock_branch_u_lane0
+
+and the stage's database was not written. The global-route stage now ends by
+releasing the designed clock nets, so that the antenna rounds of detailed
+routing can put diodes on them. The stage was not run again for this: the same
+release was applied to its saved database by a separate OpenROAD session, and
+detailed routing was restarted from it, at 14 threads.

@@ -104,4 +104,7 @@ check_constraints
 estimate_parasitics -global_routing
 report_stage_timing 8_global_route
 
+# Release the designed clock nets for the antenna repair of detailed routing
+foreach net_name $designed_nets { [[ord::get_db_block] findNet $net_name] setDoNotTouch 0 }
+
 finish_stage 8_global_route
