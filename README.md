@@ -13,14 +13,17 @@ tile SRAMs.
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
-6 in the runs table). The top is through global route with no overflow; its
-detailed route did not converge and was stopped. The RTL is frozen at
-`4d349de`.
+6 in the runs table). The top, with its column strips widened to 200 um, is
+through global route with no overflow, and its detailed route reached no
+violations after ten iterations (run top 7); its first antenna round stopped on
+a guard of the designed clock nets, which is fixed, and the top has no routed
+database, GDS or sign-off run yet. The RTL is frozen at `4d349de`.
 
 ## Targets and results
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
-`4d349de` and the flow of the commit that adds this table. Timing is at
+`4d349de`; rows marked top 7 come from the flow of commit `c62d874`, the
+others from that of `e24ce26`. Timing is at
 ss_100C_1v60 with 0.3 ns setup uncertainty and 5% derate, and hold at
 ff_n40C_1v95; the SRAMs have a typical view only, derated 10%, so every figure
 that crosses an SRAM is an estimate. Rows marked top 5 time the routed lanes
@@ -30,7 +33,7 @@ not an extraction.
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
-| top setup and hold after global route | no negative slack | setup -0.041 ns (slow corner, flow's estimate) | top 5 |
+| top setup and hold after global route | no negative slack | setup -0.018 ns at one port-budget endpoint (slow corner, flow's estimate); hold +0.053 ns after the tree | top 7 |
 | frame of 256 pixels by 64 elements | at most 34,000 cycles | 33,418 cycles | bench `test=workload` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` |
 | delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
@@ -42,13 +45,13 @@ not an extraction.
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
 | lane utilization | starts at 50% | 50.0% placed, 54.7% routed with taps | lane 3, `scripts/ir_drop.sh` |
 | die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 7 |
-| channels between lanes | at most 30 um | 29.92 um | top 3 |
-| pin edges, macro orientation, layers | as planned | 42 of 42 floorplan checks | top 3 |
-| scan chains, balanced within 10% | 4 per lane, 4 at the top | lane 1,233 to 1,234 flops, top 952 to 953 | lane 5, top 4 |
-| scan shift through every chain | each chain's length as traced | passes: routed lane; top after global route with the four routed lanes (20 chains) | `scripts/scan_shift.sh`, top 5 |
+| channels between lanes | at most 30 um | 29.92 um | top 7, `make check-top` |
+| pin edges, macro orientation, layers | as planned | 42 of 42 floorplan checks | top 7, `make check-top` |
+| scan chains, balanced within 10% | 4 per lane, 4 at the top | lane 1,233 to 1,234 flops, top 952 to 953 | lane 5, top 7 |
+| scan shift through every chain | each chain's length as traced | passes: routed lane as signed off (lane 6); top of run top 5 after global route with the four routed lanes (20 chains) | `scripts/scan_shift.sh` |
 | no control output unknown after reset | four-state RTL simulation | passes | `scripts/xprop.sh` |
 | lane DRC, LVS, antennas | clean | clean | lane 6, `signoff run` |
-| global-route overflow | none | lane 0, top 0 | lane 5, top 5 |
+| global-route overflow | none | lane 0, top 0 | lane 5, top 7 |
 | synthesized cells | lane 54,000, top 39,000 at most | lane 44,528, top 19,674 | lane 3, top 4 |
 | coverage, lines and branches | 90% | top 99.7% and 98.7%, lane 100% and 98.8% | `make test` on 1aeb243 |
 | mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `make test` on 1aeb243 |
@@ -65,13 +68,15 @@ shift, four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The top's detailed route. With 140 um column strips it had not converged
-  after seven iterations (7,015 violations, run top 5); a region that held the
-  register file in the north strip made the wires 54% longer (top 6); the
-  strips are now 200 um wide (top 7). Until the top is routed, its GDS,
-  hand-off views and sign-off run, and flat timing, insertion and scan shift
-  on the routed top stay open (all three ran on the top of run top 5 after
-  global route).
+- The top's routed database. With 140 um column strips the detailed route
+  had not converged after seven iterations (7,015 violations, run top 5); a
+  region that held the register file in the north strip made the wires 54%
+  longer (top 6); with 200 um strips the detailed route reached no violations
+  in ten iterations (top 7), but its antenna repair stopped on the designed
+  clock nets' dont_touch and the stage wrote no database. Until the top is
+  routed, its GDS, hand-off views and sign-off run, and flat timing, insertion
+  and scan shift on the routed top stay open (all three ran on the top of run
+  top 5 after global route).
 - Clock skew across both levels (1.132 ns against 0.7 ns), most of it inside
   the AXI tree, and the hold misses it causes at the fast corner (-0.168 ns).
   Hold is repaired only on placement estimates so far.
