@@ -92,3 +92,37 @@ releasing the designed clock nets, so that the antenna rounds of detailed
 routing can put diodes on them. The stage was not run again for this: the same
 release was applied to its saved database by a separate OpenROAD session, and
 detailed routing was restarted from it, at 14 threads.
+
+Flat timing and clock insertion on the global-routed top
+--------------------------------------------------------
+
+As for run top 5, the top's netlist and a SPEF of its global-route estimate
+were written from ``8_global_route.odb`` and timed with the signed-off lane's
+netlist and extracted SPEFs (``scripts/flat_timing.sh`` and
+``scripts/clock_insertion.sh`` with ``FLAT_TOP_NETLIST`` and
+``FLAT_TOP_SPEF``). The top's share is an estimate::
+
+    session      setup ns     TNS ns   ends   hold ns     TNS ns   ends  lane set  lane hld    slew   cap
+    func_slow      -0.071     -0.071      1    -0.108     -0.199      7     1.014     0.553  110606     3
+    func_fast       1.259      0.000      0    -0.232     -1.488      8     2.987     0.051      79     0
+    shift_slow      0.043      0.000      0    -0.108     -0.199      7    16.014     0.553  110606     3
+    shift_fast      6.168      0.000      0    -0.232     -1.488      8    17.987     0.051      79     0
+
+    group      pins   min ns  mean ns   max ns  skew ns      (slow corner)
+    top        1567    3.712    4.205    4.611    0.899
+    axi        2243    4.023    4.377    4.982    0.960
+    sram         12    4.025    4.301    4.598    0.574
+    u_lane0    4935    4.422    4.597    4.724    0.301
+    u_lane1    4935    4.186    4.360    4.487    0.301
+    flat:  insertion 4.982 ns, limit 6.0 ns: ok
+    flat:  lane insertion 2.042 ns, limit 3.5 ns: ok
+    flat:  skew 1.270 ns, limit 0.7 ns: MISS
+
+The hold misses are the same kind as in run top 5: scan-data paths between
+element table flops (``element_q[20][26]`` to ``element_q[20][24]``, -0.232 ns
+at the fast corner), whose launch and capture clocks sit at opposite ends of
+the AXI tree. Hold was repaired after the tree on placement estimates
+(+0.053 ns), and the routed wires moved the leaves apart. The skew across
+levels, 1.270 ns at the slow corner, is again the spread inside the tree
+builder's two register trees (0.90 and 0.96 ns); lane 0's pin is also 0.23 ns
+later than the other three. At the fast corner the skew is 0.485 ns.

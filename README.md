@@ -26,7 +26,7 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
 others from that of `e24ce26`. Timing is at
 ss_100C_1v60 with 0.3 ns setup uncertainty and 5% derate, and hold at
 ff_n40C_1v95; the SRAMs have a typical view only, derated 10%, so every figure
-that crosses an SRAM is an estimate. Rows marked top 5 time the routed lanes
+that crosses an SRAM is an estimate. Rows marked top 5 and top 7 time the routed lanes
 with the top after global route, whose parasitics are the router's estimate,
 not an extraction.
 
@@ -37,9 +37,9 @@ not an extraction.
 | frame of 256 pixels by 64 elements | at most 34,000 cycles | 33,418 cycles | bench `test=workload` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` |
 | delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
-| insertion inside a lane | 3.5 ns | 2.036 ns, routed lane in the top | `scripts/clock_insertion.sh`, top 5 |
-| insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 4.882 ns; skew 1.132 ns, **missed** (AXI tree 1.129 ns of it) | `scripts/clock_insertion.sh`, top 5 |
-| flat timing, both levels, both modes | no negative slack | setup +0.125 ns; hold **-0.168 ns** at the fast corner on 83 AXI scan-data paths | `scripts/flat_timing.sh`, top 5 |
+| insertion inside a lane | 3.5 ns | 2.042 ns, signed-off lane in the top | `scripts/clock_insertion.sh`, top 7 |
+| insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 4.982 ns; skew 1.270 ns, **missed** (spread inside the core and AXI register trees, 0.90 and 0.96 ns) | `scripts/clock_insertion.sh`, top 7 |
+| flat timing, both levels, both modes | no negative slack | setup **-0.071 ns** (one endpoint); hold **-0.232 ns** at the fast corner and -0.108 ns at the slow, on 8 element-table scan-data paths | `scripts/flat_timing.sh`, top 7 |
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
 | IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.570% VPWR, 0.580% VGND (top 0.56%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top after global route |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
@@ -77,9 +77,10 @@ Open, each with its figure in `signoff/pending` or above:
   routed, its GDS, hand-off views and sign-off run, and flat timing, insertion
   and scan shift on the routed top stay open (all three ran on the top of run
   top 5 after global route).
-- Clock skew across both levels (1.132 ns against 0.7 ns), most of it inside
-  the AXI tree, and the hold misses it causes at the fast corner (-0.168 ns).
-  Hold is repaired only on placement estimates so far.
+- Clock skew across both levels (1.270 ns against 0.7 ns at the slow corner),
+  the spread inside the tree builder's core and AXI register trees, and the
+  hold misses it causes between element-table flops (-0.232 ns at the fast
+  corner). Hold is repaired only on placement estimates so far.
 - Sign-off of the top: only SIGNOFF PASS at every level counts. The lane's
   flat timing, insertion and IR figures above were taken with the lane
   routed before its last repair (lane 5), which moved 84 cells.
