@@ -126,3 +126,9 @@ the AXI tree. Hold was repaired after the tree on placement estimates
 levels, 1.270 ns at the slow corner, is again the spread inside the tree
 builder's two register trees (0.90 and 0.96 ns); lane 0's pin is also 0.23 ns
 later than the other three. At the fast corner the skew is 0.485 ns.
+
+The IR-drop sum on the same top (``scripts/ir_drop.sh`` with the signed-off
+lane and ``8_global_route.odb``, activity 0.2 assumed, 58.49 mW a lane)::
+
+    ok   VPWR top + lane drop 10.63 mV (0.591%), limit 54.00 mV (3.000%)
+    ok   VGND top + lane drop 10.58 mV (0.588%), limit 54.00 mV (3.000%)

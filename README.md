@@ -41,7 +41,7 @@ not an extraction.
 | insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 4.982 ns; skew 1.270 ns, **missed** (spread inside the core and AXI register trees, 0.90 and 0.96 ns) | `scripts/clock_insertion.sh`, top 7 |
 | flat timing, both levels, both modes | no negative slack | setup **-0.071 ns** (one endpoint); hold **-0.232 ns** at the fast corner and -0.108 ns at the slow, on 8 element-table scan-data paths | `scripts/flat_timing.sh`, top 7 |
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
-| IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.570% VPWR, 0.580% VGND (top 0.56%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top after global route |
+| IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 7 after global route with the signed-off lane |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
 | lane utilization | starts at 50% | 50.0% placed, 54.7% routed with taps | lane 3, `scripts/ir_drop.sh` |
 | die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 7 |
