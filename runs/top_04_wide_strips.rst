@@ -78,8 +78,8 @@ Detailed route
 
 Detailed routing at 12 threads converged in 38 minutes::
 
-    iteration    0       1       2       3      4    5 to 8    9     10
-    violations   24,754  14,202  13,090  3,588  687  77 to 29  29    0
+    iteration    0       1       2       3      4    5 to 12     13
+    violations   24,754  14,202  13,090  3,588  687  280 to 29   0
 
 Its first antenna round then stopped on the same guard as global route did::
 
@@ -132,3 +132,24 @@ lane and ``8_global_route.odb``, activity 0.2 assumed, 58.49 mW a lane)::
 
     ok   VPWR top + lane drop 10.63 mV (0.591%), limit 54.00 mV (3.000%)
     ok   VGND top + lane drop 10.58 mV (0.588%), limit 54.00 mV (3.000%)
+
+Restarted detailed route
+------------------------
+
+The restarted route gave the same counts at 14 threads as at 12, and reached
+no violations again after 14 iterations. Its antenna rounds are slow, since
+each one adds diodes and routes the changed areas from a fresh first
+iteration::
+
+    main route     24,754  14,202  13,090  3,588  687 ... 29  29  0
+    check          484 nets over the antenna ratio (509 pins)
+    round 1        22,618  9,795  9,086  3,887 ... 352  60  17  13  13  0
+    check          63 nets over the antenna ratio (68 pins)
+    round 2        5,833  2,300  2,101  712  332  169  149  137  137 ...
+
+The second round was still running when the session's time ran out, so the
+top has no routed database yet. Global routing's own antenna repair had left
+56 nets over the ratio with a margin of 30%; detailed routing then found 484,
+so the guides' layer assignment differs widely from the routed one. A larger
+margin there, or diodes placed from a detailed route's check before the
+rounds, would save most of the rounds' time.

@@ -15,9 +15,8 @@ The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
 6 in the runs table). The top, with its column strips widened to 200 um, is
 through global route with no overflow, and its detailed route reached no
-violations after ten iterations (run top 7); its first antenna round stopped on
-a guard of the designed clock nets, which is fixed, and the top has no routed
-database, GDS or sign-off run yet. The RTL is frozen at `4d349de`.
+violations after 14 iterations (run top 7); its antenna rounds had not ended,
+so the top has no routed database, GDS or sign-off run yet. The RTL is frozen at `4d349de`.
 
 ## Targets and results
 
@@ -72,8 +71,9 @@ Open, each with its figure in `signoff/pending` or above:
   had not converged after seven iterations (7,015 violations, run top 5); a
   region that held the register file in the north strip made the wires 54%
   longer (top 6); with 200 um strips the detailed route reached no violations
-  in ten iterations (top 7), but its antenna repair stopped on the designed
-  clock nets' dont_touch and the stage wrote no database. Until the top is
+  in 14 iterations (top 7), and its antenna rounds (484 nets, then 63) each
+  route the changed areas again for about half an hour; the stage had not
+  finished when this was written. Until the top is
   routed, its GDS, hand-off views and sign-off run, and flat timing, insertion
   and scan shift on the routed top stay open (all three ran on the top of run
   top 5 after global route).
@@ -118,6 +118,7 @@ pictures need xvfb.
 | `make place-lane cts-lane route-lane final-lane abstract-lane` | the lane stage by stage |
 | `make place-top cts-top route-top final-top check-top` | the top stage by stage, with the lane's views |
 | `scripts/flat_timing.sh`, `scripts/clock_insertion.sh` | flat timing and clock insertion across both levels |
+| `LEVEL=tfm_lane ECO_STEP=setup openroad -exit flow/eco.tcl`, then `ECO_STEP=hold` | repair on a routed database (`9_route.odb` to `9_eco.odb`); run so far only on copies of the routed lane, and not yet a make stage |
 | `scripts/scan_shift.sh`, `scripts/xprop.sh`, `scripts/ir_drop.sh` | scan shift, four-state simulation, IR-drop sum |
 | `scripts/run_bench.sh`, `scripts/run_lane_tb.sh` | the top-level testbench, the lane testbench at three sizes |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` |
