@@ -16,7 +16,8 @@ signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
 6 in the runs table). The top, with its column strips widened to 200 um, is
 through global route with no overflow, and its detailed route reached no
 violations after 14 iterations (run top 7); its antenna rounds had not ended,
-so the top has no routed database, GDS or sign-off run yet. The RTL is frozen at `4d349de`.
+so the top has no routed database, GDS or sign-off run yet. The RTL is
+frozen at `4d349de`.
 
 ## Targets and results
 
@@ -73,17 +74,17 @@ Open, each with its figure in `signoff/pending` or above:
   longer (top 6); with 200 um strips the detailed route reached no violations
   in 14 iterations (top 7), and its antenna rounds (484 nets, then 63) each
   route the changed areas again for about half an hour; the stage had not
-  finished when this was written. Until the top is
-  routed, its GDS, hand-off views and sign-off run, and flat timing, insertion
-  and scan shift on the routed top stay open (all three ran on the top of run
-  top 5 after global route).
+  finished when this was written. Until the top is routed, its GDS, hand-off
+  views and sign-off run, and flat timing, insertion, scan shift and the
+  IR-drop sum on the routed top stay open (flat timing, insertion and the
+  IR-drop sum ran on the top of run top 7 after global route, scan shift on
+  that of run top 5).
 - Clock skew across both levels (1.270 ns against 0.7 ns at the slow corner),
   the spread inside the tree builder's core and AXI register trees, and the
   hold misses it causes between element-table flops (-0.232 ns at the fast
   corner). Hold is repaired only on placement estimates so far.
-- Sign-off of the top: only SIGNOFF PASS at every level counts. The lane's
-  flat timing, insertion and IR figures above were taken with the lane
-  routed before its last repair (lane 5), which moved 84 cells.
+- Sign-off of the top: only SIGNOFF PASS at every level counts. The flat
+  timing, insertion and IR figures above use the signed-off lane (lane 6).
 
 Five mutants of the top's draw survive. Analysis, not a run, suggests the
 ports cannot show any of them. The zero test in the lane's sign stage
