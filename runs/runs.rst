@@ -144,7 +144,7 @@ not reach that check.
      - `top_03_north_region <top_03_north_region.rst>`__
    * - top 7
      - ``tfm``
-     - global route
+     - detailed route at 0 violations, antenna rounds unfinished
      - +1.299 after the tree (placement estimate)
      - 0
      - +0.053
