@@ -68,7 +68,7 @@ $(TOP)/stamps/8_global_route: $(TOP)/7_cts.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_route: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/final.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
@@ -125,7 +125,7 @@ $(TOP)/8_global_route.odb: $(TOP)/stamps/8_global_route
 
 $(TOP)/9_route.odb: $(TOP)/stamps/9_route
 	@echo "route-top: detailed route, antennas, fill"
-	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/detail_route.tcl | tee $(TOP)/logs/9_route.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/top/detail_route.tcl | tee $(TOP)/logs/9_route.log
 
 $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef $(foreach corner,slow typical fast,$(TOP)/10_final_$(corner).spef) $(TOP)/10_final.sdc &: $(TOP)/stamps/10_final
 	@echo "final-top: extraction, netlist, SPEF, DEF, SDC"

@@ -153,3 +153,29 @@ top has no routed database yet. Global routing's own antenna repair had left
 so the guides' layer assignment differs widely from the routed one. A larger
 margin there, or diodes placed from a detailed route's check before the
 rounds, would save most of the rounds' time.
+
+Routed top and its first sign-off run
+-------------------------------------
+
+The top's detailed route now runs from ``flow/top/detail_route.tcl``, which writes the
+database after the main route and after each antenna round. From the saved global-route
+database at 14 threads: main route to 0 violations in 38 minutes, then antenna rounds on
+484, 63 and 29 nets, each routed back to 0 violations; 21 nets still break the antenna
+rule after the third round. The stage took 11,344 s. ``make final-top`` then wrote the
+database, SPEFs, netlist and GDS (picture: ``runs/tfm_routed.png``). The final stage's own
+report: setup -0.335 ns (TNS -0.569 ns) and hold -0.396 ns at the slow corner.
+
+``signoff run signoff/tfm.toml`` on that GDS gave SIGNOFF FAIL: 23 checks passed (drc, lvs,
+routing, ir, gatesim, equiv, bench, coverage, mutants among them), 8 failed::
+
+    structure   2 constant outputs not listed (axi_bresp[0], axi_rresp[0])
+    crossings   16 scan_in ports into the lanes' scan inputs with no entry
+    antenna     21 nets, worst ratio 1513.71 (at most 400)
+    slack       setup -0.750 ns (axi_araddr[3] to axi_rdata[10]_reg/D, 11 endpoints);
+                hold -0.399 ns (element_q scan-data paths, 8 endpoints), func at ss_100C_1v60
+    clocks      axi_clk port skew 0.771 ns (at most 0.6); one clock pin slew 420.7 ps at tt
+    electrical  1,022 pins over the slew limit (worst 2.566 ns), 2 over load
+    macros      tfm_lane LEF differs from the one the layout was made with (obstructions)
+    record      no row for tfm in runs/signoff.csv (the run was not made with --record)
+
+Flat timing, insertion, scan shift and the IR-drop sum were not run on the routed top.
