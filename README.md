@@ -13,10 +13,10 @@ tile SRAMs.
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
-6 in the runs table). The top, with its column strips widened to 200 um, is
-through global route with no overflow, and its detailed route reached no
-violations after 14 iterations (run top 7); its antenna rounds had not ended,
-so the top has no routed database, GDS or sign-off run yet. The RTL is
+6 in the runs table). The top is routed to GDS (run top 7, commit `743da1f`, picture
+`runs/tfm_routed.png`); its first `signoff run signoff/tfm.toml` gave SIGNOFF FAIL
+with drc and lvs passing and structure, crossings, antenna, slack, clocks,
+electrical, macros and record failing (runs/top_04_wide_strips.rst). The RTL is
 frozen at `4d349de`.
 
 ## Targets and results
