@@ -12,6 +12,26 @@ if {$view eq "lef"} {
     read_db $build_dir/$source.odb
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.tmp
 
+    # Obstruct the whole outline on every occupied layer
+    # The bloated obstruction follows the extent of the lane's shapes, which routing
+    # changes (one routed wire runs 0.43 um below the bottom rail), so the placed and the
+    # routed abstracts would differ and the top would keep the placed one in its database.
+    # No pin lies on the three edges that this widens.
+    set die [[ord::get_db_block] getDieArea]
+    set outline [format "RECT  %g %g %g %g ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set in [open $views_dir/$level.lef.tmp]
+    set text [read $in]
+    close $in
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} { error "abstract: no obstructions in the LEF" }
+    set obstructions [string range $text {*}$section]
+    set rectangles [regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +;} $obstructions $outline obstructions]
+    set text [string replace $text {*}$section $obstructions]
+    set out [open $views_dir/$level.lef.tmp w]
+    puts -nonewline $out $text
+    close $out
+    puts "abstract: $rectangles obstructions set to the outline"
+
     # Give the routed lane's inputs a gate area
     # The abstract carries no antenna values, so the top's nets into the lane would pass
     # its antenna check and break the rule in the GDS. The top's earlier stages add the
