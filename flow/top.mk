@@ -67,7 +67,10 @@ $(TOP)/stamps/7_cts: $(TOP)/7_tree.odb $(TOP_CTS_VIEWS) FORCE
 $(TOP)/stamps/8_global_route: $(TOP)/7_cts.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
-$(TOP)/stamps/9_route: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
+$(TOP)/stamps/8_hold: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
+	+@$(STAMP) $@ flow/top/route_hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+
+$(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
@@ -122,6 +125,11 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts
 $(TOP)/8_global_route.odb: $(TOP)/stamps/8_global_route
 	@echo "route-top: global route, repair, antennas"
 	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/global_route.tcl | tee $(TOP)/logs/8_global_route.log
+
+$(TOP)/8_hold.odb: $(TOP)/stamps/8_hold
+	@echo "route-top: hold repair on global routes, fast corner then slow corner"
+	$(TOP_CTS_RUN) HOLD_CORNER=fast $(OPENROAD_TOP) flow/top/route_hold.tcl | tee $(TOP)/logs/8_hold_fast.log
+	$(TOP_CTS_RUN) HOLD_CORNER=slow $(OPENROAD_TOP) flow/top/route_hold.tcl | tee $(TOP)/logs/8_hold.log
 
 $(TOP)/9_route.odb: $(TOP)/stamps/9_route
 	@echo "route-top: detailed route, antennas, fill"

@@ -12,8 +12,8 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set antenna_rounds 3
 
-open_stage 8_global_route.odb
-if {![grt::have_routes]} { error "detail route: 8_global_route.odb holds no global routes" }
+open_stage 8_hold.odb
+if {![grt::have_routes]} { error "detail route: 8_hold.odb holds no global routes" }
 
 # Route along the global guides
 # Each round of antenna repair adds diodes and routes their nets again.

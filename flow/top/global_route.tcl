@@ -91,8 +91,9 @@ detailed_placement
 
 # Route every net again
 # After about 830 buffers and 1,400 resized cells, the incremental route ended with an overflow
-# (GRT-0116), since it runs no extra iterations.
-global_route -congestion_iterations 50 -verbose \
+# (GRT-0116), since it runs no extra iterations. With the lanes' obstructions over their
+# whole outline, 50 extra iterations left 15 gcells over capacity in the column strips.
+global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $reports_dir/8_congestion_repair_timing.rpt
 check_antennas -report_file $reports_dir/8_antennas.rpt
 
