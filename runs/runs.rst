@@ -152,3 +152,23 @@ not reach that check.
      - not run
      - column strips 200 um, die 2,173.50 x 2,864.16 um
      - `top_04_wide_strips <top_04_wide_strips.rst>`__
+   * - lane 7
+     - ``tfm_lane``
+     - rebuilt from a clean checkout, SIGNOFF PASS
+     - +0.014 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - cell area 348,130 um2, as lane 6
+     - `top_05_rebuild <top_05_rebuild.rst>`__
+   * - top 8
+     - ``tfm``
+     - routed, sign-off run (26 pass, 4 fail)
+     - -0.762 (sign-off)
+     - -1.541
+     - -0.002 (sign-off)
+     - 0
+     - 0; 11 antenna nets
+     - cell area 323,625 um2, utilization 71%
+     - `top_05_rebuild <top_05_rebuild.rst>`__

@@ -1,4 +1,18 @@
 name,figure,value
+tfm,bench_frame_cycles,33418
+tfm,cell_area_um2,323625
+tfm,core_area_um2,6.17535e+06
+tfm,die_area_um2,6.22525e+06
+tfm,excepted_endpoints,1170
+tfm,exceptions,9
+tfm,hold_slack_ns,-0.002411
+tfm,max_delays_ns,10
+tfm,period_ns,10
+tfm,power_mw,336.78
+tfm,setup_slack_ns,-0.761788
+tfm,synth_cells,19674
+tfm,timed_endpoints,17662
+tfm,wire_length_um,2.59965e+06
 tfm_lane,bench_frame_cycles,33418
 tfm_lane,cell_area_um2,348130
 tfm_lane,core_area_um2,661114

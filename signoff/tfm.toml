@@ -61,3 +61,21 @@ reason = "the memories' Liberty sets 0.04 ns on address and mask pins, beyond ev
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the chain where it passes between clk flops and axi_clk flops"
+
+# Response codes: the block answers OKAY (00) or SLVERR (10) only, as doc/interface.rst
+# lists, so the low bit of each response is 0 by design.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only; EXOKAY and DECERR are never sent, so bit 0 is always 0"
+
+# Scan data into the lanes' chains
+# In functional operation scan_en is 0, so every scan flop in the lanes takes its functional
+# input and the lane pins scan_in are not sampled; the chains shift only in shift mode,
+# where scan_in is timed against clk (constraints/tfm.sdc). Inside the top the case
+# analysis on scan_en hides the same paths; into the hardened lane it cannot.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan data is read only while scan_en is 1 (shift mode); in functional operation scan_en is 0 and the lanes' scan flops take their functional inputs"

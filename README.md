@@ -13,45 +13,49 @@ tile SRAMs.
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
-6 in the runs table). The top is routed to GDS (run top 7, commit `743da1f`, picture
-`runs/tfm_routed.png`); its first `signoff run signoff/tfm.toml` gave SIGNOFF FAIL
-with drc and lvs passing and structure, crossings, antenna, slack, clocks,
-electrical, macros and record failing (runs/top_04_wide_strips.rst). The RTL is
-frozen at `4d349de`.
+6, rebuilt unchanged from a clean checkout as lane 7). The top is routed to GDS
+(run top 8, picture `runs/tfm_routed.png`); its `signoff run
+signoff/tfm.toml` gives SIGNOFF FAIL with 26 checks passing, drc and lvs among
+them, and antenna, slack, clocks and electrical failing, each listed in
+`signoff/pending` (runs/top_05_rebuild.rst). The RTL is frozen at `4d349de`.
 
 ## Targets and results
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
-`4d349de`; rows marked top 7 come from the flow of commit `c62d874`, the
-others from that of `e24ce26`. Timing is at
+`4d349de`; rows marked top 8 come from the flow of commit `5ae5363` with the
+lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Timing is at
 ss_100C_1v60 with 0.3 ns setup uncertainty and 5% derate, and hold at
-ff_n40C_1v95; the SRAMs have a typical view only, derated 10%, so every figure
-that crosses an SRAM is an estimate. Rows marked top 5 and top 7 time the routed lanes
-with the top after global route, whose parasitics are the router's estimate,
-not an extraction.
+ff_n40C_1v95 and ss_100C_1v60; the SRAMs have a typical view only, derated 10%,
+so every figure that crosses an SRAM is an estimate. Sign-off figures of the
+top time the lanes by their Liberty views; flat timing reads both levels'
+netlists and extracted SPEFs.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
-| top setup and hold after global route | no negative slack | setup -0.018 ns at one port-budget endpoint (slow corner, flow's estimate); hold +0.053 ns after the tree | top 7 |
+| top setup and hold, routed, sign-off extraction | no negative slack | setup **-0.762 ns** (7 endpoints, func) and **-0.249 ns** (shift); hold **-0.002 ns** at one input-port endpoint | top 8, `signoff run` |
 | frame of 256 pixels by 64 elements | at most 34,000 cycles | 33,418 cycles | bench `test=workload` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` |
 | delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
-| insertion inside a lane | 3.5 ns | 2.042 ns, signed-off lane in the top | `scripts/clock_insertion.sh`, top 7 |
-| insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 4.982 ns; skew 1.270 ns, **missed** (spread inside the core and AXI register trees, 0.90 and 0.96 ns) | `scripts/clock_insertion.sh`, top 7 |
-| flat timing, both levels, both modes | no negative slack | setup **-0.071 ns** (one endpoint); hold **-0.232 ns** at the fast corner and -0.108 ns at the slow, on 8 element-table scan-data paths | `scripts/flat_timing.sh`, top 7 |
+| insertion inside a lane | 3.5 ns | 2.042 ns | `scripts/clock_insertion.sh`, top 8 |
+| insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 5.156 ns; skew **1.532 ns**, missed (spread inside the core and AXI register trees, 1.23 and 1.13 ns); 0.476 ns at the fast corner | `scripts/clock_insertion.sh`, top 8 |
+| flat timing, both levels, both modes | no negative slack | setup **-0.753 ns** func and **-0.370 ns** shift at the slow corner; hold +0.119 ns slow, +0.060 ns fast | `scripts/flat_timing.sh`, top 8 |
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
-| IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 7 after global route with the signed-off lane |
+| IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 8 |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
 | lane utilization | starts at 50% | 50.0% placed, 54.7% routed with taps | lane 3, `scripts/ir_drop.sh` |
-| die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 7 |
-| channels between lanes | at most 30 um | 29.92 um | top 7, `make check-top` |
+| die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 8 |
+| channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
 | pin edges, macro orientation, layers | as planned | 42 of 42 floorplan checks | top 7, `make check-top` |
 | scan chains, balanced within 10% | 4 per lane, 4 at the top | lane 1,233 to 1,234 flops, top 952 to 953 | lane 5, top 7 |
-| scan shift through every chain | each chain's length as traced | passes: routed lane as signed off (lane 6); top of run top 5 after global route with the four routed lanes (20 chains) | `scripts/scan_shift.sh` |
+| scan shift through every chain | each chain's length as traced | passes at both levels, routed netlists (20 chains at the top) | `scripts/scan_shift.sh`, top 8 |
 | no control output unknown after reset | four-state RTL simulation | passes | `scripts/xprop.sh` |
-| lane DRC, LVS, antennas | clean | clean | lane 6, `signoff run` |
-| global-route overflow | none | lane 0, top 0 | lane 5, top 7 |
+| lane DRC, LVS, antennas | clean | clean | lane 7, `signoff run` |
+| top DRC, LVS | clean | clean | top 8, `signoff run` |
+| top antennas | clean | **11 nets** over the ratio | top 8, `signoff run` |
+| top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner | top 8, `signoff run` |
+| top port skew | 0.5 ns `clk`, 0.6 ns `axi_clk` | **0.648 ns**, **0.645 ns** | top 8, `signoff run` |
+| global-route overflow | none | lane 0, top 0 | lane 7, top 8 |
 | synthesized cells | lane 54,000, top 39,000 at most | lane 44,528, top 19,674 | lane 3, top 4 |
 | coverage, lines and branches | 90% | top 99.7% and 98.7%, lane 100% and 98.8% | `make test` on 1aeb243 |
 | mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `make test` on 1aeb243 |
@@ -62,29 +66,26 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the reference model and its cases, the RTL of both
 levels (frozen), the top-level testbench (eleven runs), the lane's own
 testbench at three sizes, constraints for the `func` and `shift` modes, the
-flow of both levels from synthesis to GDS, the lane's routed layout and GDS,
-and the project's own checks: flat timing, clock insertion and skew, scan
-shift, four-state simulation and the IR-drop sum.
+flow of both levels from synthesis to GDS, the routed layouts and GDS of both
+levels, the first sign-off run of the top, and the project's own checks on
+both routed levels: flat timing, clock insertion and skew, scan shift,
+four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The top's routed database. With 140 um column strips the detailed route
-  had not converged after seven iterations (7,015 violations, run top 5); a
-  region that held the register file in the north strip made the wires 54%
-  longer (top 6); with 200 um strips the detailed route reached no violations
-  in 14 iterations (top 7), and its antenna rounds (484 nets, then 63) each
-  route the changed areas again for about half an hour; the stage had not
-  finished when this was written. Until the top is routed, its GDS, hand-off
-  views and sign-off run, and flat timing, insertion, scan shift and the
-  IR-drop sum on the routed top stay open (flat timing, insertion and the
-  IR-drop sum ran on the top of run top 7 after global route, scan shift on
-  that of run top 5).
-- Clock skew across both levels (1.270 ns against 0.7 ns at the slow corner),
-  the spread inside the tree builder's core and AXI register trees, and the
-  hold misses it causes between element-table flops (-0.232 ns at the fast
-  corner). Hold is repaired only on placement estimates so far.
-- Sign-off of the top: only SIGNOFF PASS at every level counts. The flat
-  timing, insertion and IR figures above use the signed-off lane (lane 6).
+- Top antennas: 11 nets after three antenna rounds. Most are lane input pins,
+  which the abstract gives 0.06 um2 of gate area where the real gate is a
+  buf_4 input of 0.2475 um2; the last diode repair also comes before the final
+  global route and hold repair. Both were tried only on copies (top 8 record).
+- Top slew and load (883 pins), and setup: nets that detailed routing took far
+  round, and a 0.68 ns skew on the worst path. A repair on the routed top
+  (`flow/eco.tcl`) is not yet a make stage.
+- Clock skew across both levels (1.532 ns at the slow corner against 0.7 ns),
+  the spread inside the tree builder's register trees, and the port skew and
+  clock pin slew that sign-off reports from it. A trim of the register trees
+  took skew to 0.341 ns on placement estimates but cost setup on AXI input
+  paths (-0.368 ns); it is not in the flow.
+- Sign-off of the top: only SIGNOFF PASS at every level counts.
 
 Five mutants of the top's draw survive. Analysis, not a run, suggests the
 ports cannot show any of them. The zero test in the lane's sign stage
@@ -98,7 +99,7 @@ buffer beyond two entries. That last point is measured, not proved.
 
 Known weak points: the IR-drop sum assumes a switching activity of 0.2, since
 no simulation activity is read into it; the lane's views for the top's clock
-tree come from the lane after its tree, before routing; and the four-state
+tree and routing come from the lane after its tree, before routing; and the four-state
 simulation misses a missing reset whose input is already 0 while the reset is
 unknown (Icarus takes the else branch).
 
