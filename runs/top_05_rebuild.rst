@@ -137,6 +137,17 @@ All on the final netlists and SPEFs of both levels:
      - PASS: top plus lane 0.591% on VPWR and 0.588% on VGND (limit 3%), at
        the assumed activity of 0.2
 
+The worst paths of each group in flat timing (``build/flat_timing/*/setup.rpt``
+and ``hold.rpt``)::
+
+    func_slow setup  -0.753  element_index[0]_reg -> g_column[0].u_column.top_job_ez[9]_reg
+                     -0.414  axi_araddr[3] -> axi_rdata[11]_reg
+                     -0.288  axi_araddr[5] -> axi_rdata[10]_reg
+                     -0.166  prof_valid -> load_tangent[24]_reg
+    shift_slow setup -0.370  rst_n -> u_tile_streamer.queue_write_q[2]_reg
+                     -0.172  rst_n -> u_tile_streamer.latched_q_reg
+    func_fast hold   +0.073  element_q[34][21]_reg -> element_q[38][19]_reg (scan data)
+
 The hold misses of run top 7 are gone in flat timing at both corners. The
 skew across levels is worse than the 1.270 ns of run top 7 on global-route
 estimates, because the routed clock wires are now extracted.
