@@ -540,7 +540,9 @@ The flow builds the tree and repairs setup with the slow corner alone loaded,
 and repairs hold in a session with the fast corner alone. With both corners in
 one session, ``axi_clk`` takes the slow corner's latency through the gate at
 the fast corner too, and hold repair then pads paths that meet hold at every
-corner.
+corner. After global route, hold is repaired again with global-route
+parasitics, in one session at the fast corner and one at the slow corner,
+since the routed clock wires move the register trees' leaves apart.
 
 Scan
 ~~~~
