@@ -162,7 +162,7 @@ $(LANE)/reports/placed.png: $(LANE)/stamps/image
 # the routed lane for hand-off and sign-off.
 define lane_views
 $$(LANE)/stamps/$(1): $$(LANE)/$(2).odb $(3) FORCE
-	+@$$(STAMP) $$@ flow/lane/abstract.tcl flow/common.tcl $$(LANE_SDC) $$(filter-out FORCE,$$^)
+	+@$$(STAMP) $$@ flow/lane/abstract.tcl flow/antenna.tcl flow/common.tcl $$(LANE_SDC) $$(filter-out FORCE,$$^)
 
 $$(LANE)/$(1)/tfm_lane.lef: $$(LANE)/stamps/$(1)
 	@echo "abstract-lane: LEF abstract from $(2)"

@@ -65,7 +65,7 @@ $(TOP)/stamps/7_cts: $(TOP)/7_tree.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/8_global_route: $(TOP)/7_cts.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/global_route.tcl flow/antenna.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/8_hold: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/route_hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)

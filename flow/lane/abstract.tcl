@@ -2,6 +2,7 @@
 # VIEW is lef, slow, typical or fast. Each corner runs in a session of its own,
 # since with several corners loaded the fast view gets the slow clock-to-output.
 source flow/common.tcl
+source flow/antenna.tcl
 
 set view $::env(VIEW)
 set source $::env(ABSTRACT_SOURCE)
@@ -10,6 +11,25 @@ file mkdir $views_dir
 
 if {$view eq "lef"} {
     read_db $build_dir/$source.odb
+
+    # Check that every input drives at least the gate area that the top gives it
+    # A port whose net reaches no gate (an unused input bit) can't be harmed by the top's wire.
+    set stated [lane_input_gate_area]
+    set areas [input_gate_areas]
+    set below {}
+    set no_gate {}
+    dict for {port area} $areas {
+        if {$area == 0.0} {
+            lappend no_gate $port
+        } elseif {$area < $stated} {
+            lappend below "$port $area"
+        }
+    }
+    puts "abstract: [dict size $areas] inputs, [llength $no_gate] with no gate: $no_gate"
+    if {[llength $below]} {
+        error "abstract: [llength $below] inputs drive less gate area than $stated um2: [lrange $below 0 9]"
+    }
+    puts "abstract: every input with a gate drives at least $stated um2"
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.tmp
 
     # Obstruct the whole outline on every occupied layer
@@ -34,13 +54,14 @@ if {$view eq "lef"} {
 
     # Give the routed lane's inputs a gate area
     # The abstract carries no antenna values, so the top's nets into the lane would pass
-    # its antenna check and break the rule in the GDS. The top's earlier stages add the
-    # same area in their database.
+    # its antenna check and break the rule in the GDS. Each input gets the port buffer's
+    # area, checked above as no more than it drives; the top's global route gives its
+    # database the same area.
     if {[string match *final $source]} {
         set in [open $views_dir/$level.lef.tmp]
         set text [read $in]
         close $in
-        set pins [regsub -all {(DIRECTION INPUT ;\n)} $text "\\1    ANTENNAGATEAREA 0.06 ;\n" text]
+        set pins [regsub -all {(DIRECTION INPUT ;\n)} $text "\\1    ANTENNAGATEAREA $stated ;\n" text]
         set out [open $views_dir/$level.lef.tmp w]
         puts -nonewline $out $text
         close $out

@@ -1,14 +1,19 @@
 # Top global route, repair and antennas
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/antenna.tcl
 
 set diode_cell sky130_fd_sc_hd__diode_2
 
 # Gate area on macro inputs
 # The SRAMs' LEFs and the lane's abstract carry no antenna values, so a long net into
-# them would pass check_antennas here and break the rule in the GDS. Each input pin is
-# given the gate area of a small cell, so that repair sees the wire.
+# them would pass check_antennas here and break the rule in the GDS. Each SRAM input
+# pin is given the gate area of a small cell, so that repair sees the wire. Each lane
+# input gets its port buffer's (flow/antenna.tcl), as in the routed lane's abstract:
+# with the small cell's area there, 38 of the first routed top's antenna misses after
+# one round were lane inputs, and the true area cleared 33 of them.
 set macro_gate_area 0.06
+set lane_gate_area [lane_input_gate_area]
 
 # Layer capacity adjustments
 # Vertical wires cross the lane band only in the column strips, since the lanes and
@@ -33,7 +38,8 @@ foreach master_name [list $profile_master $tile_master $lane_master] {
     foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
         if {[$mterm hasDefaultAntennaModel]} continue
-        [$mterm createDefaultAntennaModel] addGateAreaEntry $macro_gate_area
+        set area [expr {$master_name eq $lane_master ? $lane_gate_area : $macro_gate_area}]
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $area
         incr pins
     }
 }
