@@ -59,7 +59,7 @@ $(TOP)/stamps/6_detail_place: $(TOP)/5_global_place.odb FORCE
 	+@$(STAMP) $@ flow/top/detail_place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LANE_VIEWS) $<
 
 $(TOP)/stamps/7_tree: $(TOP)/6_detail_place.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/cts.tcl flow/top/clock_trim.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/7_cts: $(TOP)/7_tree.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
@@ -67,7 +67,10 @@ $(TOP)/stamps/7_cts: $(TOP)/7_tree.odb $(TOP_CTS_VIEWS) FORCE
 $(TOP)/stamps/8_global_route: $(TOP)/7_cts.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/global_route.tcl flow/antenna.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
-$(TOP)/stamps/8_hold: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
+$(TOP)/stamps/8_trim: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
+	+@$(STAMP) $@ flow/top/route_trim.tcl flow/top/clock_trim.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+
+$(TOP)/stamps/8_hold: $(TOP)/8_trim.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/route_hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
@@ -125,6 +128,10 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts
 $(TOP)/8_global_route.odb: $(TOP)/stamps/8_global_route
 	@echo "route-top: global route, repair, antennas"
 	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/global_route.tcl | tee $(TOP)/logs/8_global_route.log
+
+$(TOP)/8_trim.odb: $(TOP)/stamps/8_trim
+	@echo "route-top: clock trim on global routes"
+	$(TOP_CTS_RUN) $(OPENROAD_TOP) flow/top/route_trim.tcl | tee $(TOP)/logs/8_trim.log
 
 $(TOP)/8_hold.odb: $(TOP)/stamps/8_hold
 	@echo "route-top: hold repair on global routes, fast corner then slow corner"

@@ -24,27 +24,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc to_dbu {value} { return [expr {round($value * $::dbu)}] }
-proc centre_of {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-# Add a clock buffer at a point, driving a new net
-# The buffer is named after its net with _buffer added, since a netlist can't hold an
-# instance and a net of one name.
-proc add_buffer {name master x y input_net output_name} {
-    set name ${name}_buffer
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [to_dbu $x] [to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $::block $output_name]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    lappend ::designed_cells $name
-    lappend ::designed_nets $output_name
-    return $output
-}
+source flow/top/clock_trim.tcl
 set designed_cells {}
 set designed_nets {}
 
@@ -174,20 +154,8 @@ read_constraints constraints/tfm.sdc flow
 estimate_parasitics -placement
 
 # Lane insertion from the timing view, the mean of its shortest and longest tree paths
-proc view_insertion {} {
-    set in [open $::lane_views/tfm_lane_slow.lib]
-    set text [read $in]
-    close $in
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \u007b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            error "cts: no $kind in the lane's slow view"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-set lane_insertion [view_insertion]
+set lane_tree_paths [view_tree_paths]
+set lane_insertion [expr {([lindex $lane_tree_paths 0] + [lindex $lane_tree_paths 1]) / 2.0}]
 puts [format "cts: lane insertion %.3f ns from its view" $lane_insertion]
 
 # Mean arrival of each group at the slow corner
@@ -274,6 +242,10 @@ while 1 {
     dict set steps $group [expr {max(0.02, [dict get $means $group] - $before)}]
 }
 puts "cts: $pad_count pad buffers"
+
+# Trim the register trees into a window below the latest arrival
+trim_register_trees {clock_registers axi_clk} \
+    [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} { string cat clock_branch_ $lane _buffer }] $lane_tree_paths
 
 # Keep repair off the designed trunk, branches and pads
 # Their supplies are connected first, since global_connect skips cells marked so.

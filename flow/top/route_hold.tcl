@@ -1,5 +1,5 @@
 # Top hold repair on global routes
-# HOLD_CORNER picks the pass: fast reads 8_global_route.odb and writes 8_hold_fast.odb,
+# HOLD_CORNER picks the pass: fast reads 8_trim.odb and writes 8_hold_fast.odb,
 # slow reads that and writes 8_hold.odb. Each pass loads its corner alone, for the
 # reason given in flow/top/cts.tcl. Hold is repaired here a second time because the
 # routed clock wires move the register trees' leaves apart: the first routed top met
@@ -9,11 +9,44 @@ source flow/common.tcl
 source flow/top/views.tcl
 
 set hold_margin 0.05
+set diode_cell sky130_fd_sc_hd__diode_2
 set layer_adjustments {met1 0.35 met2 0.2 met3 0.1 met4 0.05 met5 0.0}
+
+# Mark for routing again the nets that a route took far round
+# Repair reads a net's length from its pins, so it can't see such a detour. The
+# extra iterations of the last full route leave a few; an incremental route after
+# repair, which has none, took one repeater's net of 638 um between its pins 11.3 mm
+# round (2.07 ns of slew). A net is marked by taking a pin off and putting it back.
+proc touch_detours {{touch 1}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set box [$net getTermBBox]
+        if {$box eq "NULL"} continue
+        set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        set length 0.0
+        foreach guide [$net getGuides] {
+            set length [expr {$length + max([[$guide getBox] dx], [[$guide getBox] dy]) / double($dbu)}]
+        }
+        if {$length <= 4 * $span + 1000} continue
+        incr count
+        if {!$touch} {
+            puts [format "route hold: %s has %.0f um of guides for %.0f um between its pins" [$net getName] $length $span]
+            continue
+        }
+        puts [format "route hold: %s has %.0f um of guides for %.0f um between its pins, routed again" \
+            [$net getName] $length $span]
+        set iterm [lindex [$net getITerms] end]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $count
+}
 
 set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : ""}]
 if {$corner ni {fast slow}} { error "route hold: HOLD_CORNER must be fast or slow, not \"$corner\"" }
-set input [dict get {fast 8_global_route.odb slow 8_hold_fast.odb} $corner]
+set input [dict get {fast 8_trim.odb slow 8_hold_fast.odb} $corner]
 set stage [dict get {fast 8_hold_fast slow 8_hold} $corner]
 
 open_stage $input $corner
@@ -32,9 +65,53 @@ estimate_parasitics -global_routing
 puts "route hold: repair_timing at the $corner corner"
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew, load and setup on the final global routes
+# flow/top/global_route.tcl repairs them before its last full route, whose extra
+# iterations take nets round the congested column strips. The first two routed tops
+# left 1,022 and 883 pins over the slew limit at sign-off.
+if {$corner eq "slow"} {
+    touch_detours
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/${stage}_electrical_before.rpt
+    puts "route hold: repair_design and repair_timing on the final routes"
+    repair_design -slew_margin 25 -cap_margin 25
+    repair_timing -setup -repair_tns 100
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
 check_placement -verbose
+
+# Route again the nets that the incremental route took far round, twice at most
+if {$corner eq "slow"} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        global_route -start_incremental
+        set touched [touch_detours]
+        global_route -end_incremental
+        if {!$touched} break
+    }
+    # A net still far round is repaired on its routed length
+    if {[touch_detours 0]} {
+        puts "route hold: the nets above are still far round after two routes, repair_design on them"
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+        repair_design -slew_margin 25 -cap_margin 25
+        detailed_placement
+        global_route -end_incremental
+        touch_detours 0
+    }
+}
+
+# Repair antennas on the final global routes
+# The diodes of flow/top/global_route.tcl come before its last full route. On a copy of
+# the first rebuilt top's 8_hold.odb, this repair took the nets over the ratio on the
+# global routes from 399 to 8.
+if {$corner eq "slow"} {
+    set antennas_before [check_antennas -report_file $reports_dir/${stage}_antennas_before.rpt]
+    repair_antennas $diode_cell -iterations 3 -ratio_margin 30
+    set antennas_after [check_antennas -report_file $reports_dir/${stage}_antennas.rpt]
+    puts "route hold: $antennas_before nets over the antenna ratio before diode repair, $antennas_after after"
+    check_placement -verbose
+}
 
 # Check the result
 connect_supplies
@@ -44,5 +121,6 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/${stage}_electrical.rpt
 
 finish_stage $stage
