@@ -87,6 +87,11 @@ try {
     report_figures "$input at the $corner corner"
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports_dir/${stage}_before.rpt
 
+    # Count the input's antenna violations
+    # The top's detailed route leaves some nets over the ratio, so the ECO must only add
+    # none of its own.
+    set antennas_before [check_antennas -report_file $reports_dir/${stage}_antennas_before.rpt]
+
     # Note each cell's master, place and nets, with the rows free of fill
     remove_fillers
     proc cell_place {inst} {
@@ -251,13 +256,16 @@ try {
         }
         route_in_detail
         for {set pass 1} {$pass <= $antenna_rounds} {incr pass} {
-            if {![check_antennas]} break
+            if {[check_antennas] <= $antennas_before} break
             puts "eco: antenna repair, round $pass"
             repair_antennas $diode_cell -iterations 1
             route_in_detail
         }
         set antenna_nets [check_antennas -report_file $reports_dir/${stage}_antennas.rpt]
-        if {$antenna_nets} { error "$antenna_nets nets break the antenna rules, see $reports_dir/${stage}_antennas.rpt" }
+        puts "eco: $antenna_nets nets break the antenna rules, $antennas_before before the ECO"
+        if {$antenna_nets > $antennas_before} {
+            error "$antenna_nets nets break the antenna rules, $antennas_before before, see $reports_dir/${stage}_antennas.rpt"
+        }
 
         # Add the diodes to the changed cells
         foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
 # Top level flow, synthesis to GDS
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top check-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top check-top
 
 TOP := build/tfm
 
@@ -31,6 +31,7 @@ place-top: $(TOP)/6_detail_place.odb $(TOP_TIMING) $(TOP)/reports/placed.png
 
 cts-top: $(TOP)/7_cts.odb
 route-top: $(TOP)/9_route.odb
+eco-top: $(TOP)/9_eco.odb
 final-top: $(TOP)/reports/10_final.png $(TOP)/10_final.gds $(TOP)/10_final.v $(TOP)/10_final.spef $(TOP)/10_final.sdc
 
 check-top: $(TOP)/6_detail_place.odb
@@ -75,6 +76,9 @@ $(TOP)/stamps/8_hold: $(TOP)/8_trim.odb $(TOP_CTS_VIEWS) FORCE
 
 $(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
+
+$(TOP)/stamps/9_eco: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
+	+@$(STAMP) $@ flow/eco.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/final.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
@@ -141,6 +145,13 @@ $(TOP)/8_hold.odb: $(TOP)/stamps/8_hold
 $(TOP)/9_route.odb: $(TOP)/stamps/9_route
 	@echo "route-top: detailed route, antennas, fill"
 	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/top/detail_route.tcl | tee $(TOP)/logs/9_route.log
+
+# Repair on the routed database, not yet in the path to the hand-off views: it reroutes
+# the changed nets in detail and stops on any violation that routing leaves
+$(TOP)/9_eco.odb: $(TOP)/stamps/9_eco
+	@echo "eco-top: repair on the routed database, setup, slew and load at the slow corner, then hold at the fast"
+	$(TOP_CTS_RUN) ECO_STEP=setup $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_eco_setup.log
+	$(TOP_CTS_RUN) ECO_STEP=hold $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_eco.log
 
 $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef $(foreach corner,slow typical fast,$(TOP)/10_final_$(corner).spef) $(TOP)/10_final.sdc &: $(TOP)/stamps/10_final
 	@echo "final-top: extraction, netlist, SPEF, DEF, SDC"
