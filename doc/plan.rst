@@ -536,13 +536,29 @@ root, and the lanes are padded on all four branches at once. The limits are
 and 0.7 ns of skew. ``scripts/clock_insertion.sh`` measures them across both
 levels.
 
+The register trees are then trimmed (``flow/top/clock_trim.tcl``). A register
+that the tree builder left on an upper tree net moves to the nearest leaf net.
+In rounds, a delay cell (clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1 or
+clkbuf_2, 0.28 to 0.66 ns at the slow corner, each figure updated from what the
+round measured) goes in front of the highest buffer whose subtree lies below a
+0.33 ns window under the latest arrival and still fits below it once delayed,
+and the lanes take the same cell on all four branches. After global route, the
+trim runs again on global-route parasitics (stage ``8_trim``): a tree net over
+0.4 ns of slew is split, its sinks farther from the driver getting a clkbuf_16
+of their own (half way, where they lie over 600 um away); the lane pins are
+levelled by smaller branch and lane buffers or a delay cell; then the rounds run
+again.
+
 The flow builds the tree and repairs setup with the slow corner alone loaded,
 and repairs hold in a session with the fast corner alone. With both corners in
 one session, ``axi_clk`` takes the slow corner's latency through the gate at
 the fast corner too, and hold repair then pads paths that meet hold at every
 corner. After global route, hold is repaired again with global-route
 parasitics, in one session at the fast corner and one at the slow corner,
-since the routed clock wires move the register trees' leaves apart.
+since the routed clock wires move the register trees' leaves apart. The slow
+session also repairs slew, load and setup on the final global routes, routes
+again the nets whose guides run more than four times the distance between their
+pins plus 1 mm, and adds diodes on the final guides.
 
 Scan
 ~~~~

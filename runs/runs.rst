@@ -172,3 +172,34 @@ not reach that check.
      - 0; 11 antenna nets
      - cell area 323,625 um2, utilization 71%
      - `top_05_rebuild <top_05_rebuild.rst>`__
+   * - lane 8
+     - ``tfm_lane``
+     - rebuilt with the gate area in its abstract, SIGNOFF PASS
+     - +0.014 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - as lane 6
+     - `top_06_clock_trim <top_06_clock_trim.rst>`__
+   * - top 9
+     - ``tfm``
+     - detailed route, stopped
+     - +0.062 after ``8_hold`` (global-route estimate)
+     - 0
+     - +0.232 (estimate)
+     - 0
+     - not run
+     - lane gate area and repairs on the final global routes
+     - `top_06_clock_trim <top_06_clock_trim.rst>`__
+   * - top 10
+     - ``tfm``
+     - antenna round of detailed routing unfinished; a probe without it routed
+       and run through sign-off
+     - -0.487 (probe, sign-off)
+     - -2.307 (probe)
+     - -0.026 (probe, sign-off)
+     - 0
+     - 0 (probe); 177 antenna nets without the round
+     - register trees trimmed at the tree and on global routes
+     - `top_06_clock_trim <top_06_clock_trim.rst>`__

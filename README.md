@@ -13,17 +13,28 @@ tile SRAMs.
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
-6, rebuilt unchanged from a clean checkout as lane 7). The top is routed to GDS
-(run top 8, picture `runs/tfm_routed.png`); its `signoff run
-signoff/tfm.toml` gives SIGNOFF FAIL with 26 checks passing, drc and lvs among
-them, and antenna, slack, clocks and electrical failing, each listed in
-`signoff/pending` (runs/top_05_rebuild.rst). The RTL is frozen at `4d349de`.
+6, rebuilt unchanged from a clean checkout as lanes 7 and 8). The top's last
+full build (run top 8, picture `runs/tfm_routed.png`) gave SIGNOFF FAIL with
+26 checks passing, drc and lvs among them, and antenna, slack, clocks and
+electrical failing, each listed in `signoff/pending`
+(runs/top_05_rebuild.rst). The flow has changed since: lane inputs carry their
+true gate area, the register trees are trimmed at the tree and again on global
+routes, slew, setup and antennas are repaired on the final global routes, and
+detailed routing stops at 30 iterations and routes again the nets of what it
+leaves (commits `78a2597` to `b573cba`). The top built with these (run top 10)
+reached detailed routing, whose antenna round had not ended; a probe of the
+same layout without that round, run through sign-off outside the flow, passed
+the clocks check and the skew limit and left 182 slew pins and -0.487 ns of
+setup (runs/top_06_clock_trim.rst). The RTL is frozen at `4d349de`.
 
 ## Targets and results
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
 `4d349de`; rows marked top 8 come from the flow of commit `5ae5363` with the
-lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Timing is at
+lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Rows marked
+"probe of top 10" come from the flow of `b573cba` with its antenna round left
+out, run outside the flow and not recorded in `runs/signoff.csv`; they show
+where the changed flow goes, not a sign-off of it. Timing is at
 ss_100C_1v60 with 0.3 ns setup uncertainty and 5% derate, and hold at
 ff_n40C_1v95 and ss_100C_1v60; the SRAMs have a typical view only, derated 10%,
 so every figure that crosses an SRAM is an estimate. Sign-off figures of the
@@ -34,12 +45,15 @@ netlists and extracted SPEFs.
 |---|---|---|---|
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
 | top setup and hold, routed, sign-off extraction | no negative slack | setup **-0.762 ns** (7 endpoints, func) and **-0.249 ns** (shift); hold **-0.002 ns** at one input-port endpoint | top 8, `signoff run` |
+| the same, probe of top 10 | no negative slack | setup **-0.487 ns** (21 endpoints, func) and **-0.197 ns** (shift); hold **-0.026 ns** (`axi_phase` to `axi_phase_q_reg`) | probe of top 10, `signoff run` without `--record` |
 | frame of 256 pixels by 64 elements | at most 34,000 cycles | 33,418 cycles | bench `test=workload` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` |
 | delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
 | insertion inside a lane | 3.5 ns | 2.042 ns | `scripts/clock_insertion.sh`, top 8 |
 | insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 5.156 ns; skew **1.532 ns**, missed (spread inside the core and AXI register trees, 1.23 and 1.13 ns); 0.476 ns at the fast corner | `scripts/clock_insertion.sh`, top 8 |
+| the same, trimmed trees | 6.0 ns, 0.7 ns | 5.119 ns; skew 0.607 ns (lane 0's flops 0.2 ns after the other lanes'); 0.292 ns at the fast corner | `scripts/clock_insertion.sh`, probe of top 10 |
 | flat timing, both levels, both modes | no negative slack | setup **-0.753 ns** func and **-0.370 ns** shift at the slow corner; hold +0.119 ns slow, +0.060 ns fast | `scripts/flat_timing.sh`, top 8 |
+| the same, trimmed trees | no negative slack | setup **-0.602 ns** func (`prof_valid` to `profile_valid_reg`) and **-0.313 ns** shift; hold +0.084 ns slow, +0.023 ns fast | `scripts/flat_timing.sh`, probe of top 10 |
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
 | IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 8 |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
@@ -52,9 +66,9 @@ netlists and extracted SPEFs.
 | no control output unknown after reset | four-state RTL simulation | passes | `scripts/xprop.sh` |
 | lane DRC, LVS, antennas | clean | clean | lane 7, `signoff run` |
 | top DRC, LVS | clean | clean | top 8, `signoff run` |
-| top antennas | clean | **11 nets** over the ratio | top 8, `signoff run` |
-| top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner | top 8, `signoff run` |
-| top port skew | 0.5 ns `clk`, 0.6 ns `axi_clk` | **0.648 ns**, **0.645 ns** | top 8, `signoff run` |
+| top antennas | clean | **11 nets** over the ratio | top 8, `signoff run` (the probe of top 10 left out the antenna round and says nothing here) |
+| top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner; probe of top 10: **182 pins** over slew (worst 0.755 ns on lane 0's clock branch), none over load | top 8 and probe of top 10, `signoff run` |
+| top port skew, clock-pin slew | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | **0.648 ns**, **0.645 ns**, **578 ps**; probe of top 10: all within | top 8 and probe of top 10, `signoff run` |
 | global-route overflow | none | lane 0, top 0 | lane 7, top 8 |
 | synthesized cells | lane 54,000, top 39,000 at most | lane 44,528, top 19,674 | lane 3, top 4 |
 | coverage, lines and branches | 90% | top 99.7% and 98.7%, lane 100% and 98.8% | `make test` on 1aeb243 |
@@ -67,24 +81,27 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 levels (frozen), the top-level testbench (eleven runs), the lane's own
 testbench at three sizes, constraints for the `func` and `shift` modes, the
 flow of both levels from synthesis to GDS, the routed layouts and GDS of both
-levels, the first sign-off run of the top, and the project's own checks on
+levels (the top's from the flow of run top 8), the first sign-off run of the top, and the project's own checks on
 both routed levels: flat timing, clock insertion and skew, scan shift,
 four-state simulation and the IR-drop sum.
 
-Open, each with its figure in `signoff/pending` or above:
+Open, each with its figure in `signoff/pending` (run top 8) or above:
 
-- Top antennas: 11 nets after three antenna rounds. Most are lane input pins,
-  which the abstract gives 0.06 um2 of gate area where the real gate is a
-  buf_4 input of 0.2475 um2; the last diode repair also comes before the final
-  global route and hold repair. Both were tried only on copies (top 8 record).
-- Top slew and load (883 pins), and setup: nets that detailed routing took far
-  round, and a 0.68 ns skew on the worst path. A repair on the routed top
-  (`flow/eco.tcl`) is not yet a make stage.
-- Clock skew across both levels (1.532 ns at the slow corner against 0.7 ns),
-  the spread inside the tree builder's register trees, and the port skew and
-  clock pin slew that sign-off reports from it. A trim of the register trees
-  took skew to 0.341 ns on placement estimates but cost setup on AXI input
-  paths (-0.368 ns); it is not in the flow.
+- A full build of the top with the current flow. Run top 10 stopped in the
+  antenna round of detailed routing, whose route ran five to seven minutes an
+  iteration; `signoff/pending` still holds run top 8's rows, and the clocks
+  row stays until a build of the flow passes it.
+- Top antennas: 11 nets in run top 8, nine at lane inputs. The lane inputs now
+  carry their true gate area and diodes are added on the final global routes
+  (3 nets left on the guides in run top 10); the routed count is not known.
+- Top slew: 182 pins in the probe of run top 10, the worst on lane 0's clock
+  branch, whose wire routes longer than the other three, and on upper tree
+  nets of 2 to 3 mm. `make eco-top` (repair on the routed database) exists but
+  is not in the path to the hand-off views, since it stops on any violation
+  that its route leaves; it has run only on copies.
+- Top setup: -0.487 ns in the probe, on port-budget paths from `prof_valid`
+  across the die, and -0.197 ns in `shift` from `rst_n`; hold -0.026 ns on
+  `axi_phase`.
 - Sign-off of the top: only SIGNOFF PASS at every level counts.
 
 Five mutants of the top's draw survive. Analysis, not a run, suggests the
@@ -120,7 +137,8 @@ pictures need xvfb.
 | `make place-lane cts-lane route-lane final-lane abstract-lane` | the lane stage by stage |
 | `make place-top cts-top route-top final-top check-top` | the top stage by stage, with the lane's views |
 | `scripts/flat_timing.sh`, `scripts/clock_insertion.sh` | flat timing and clock insertion across both levels |
-| `LEVEL=tfm_lane ECO_STEP=setup openroad -exit flow/eco.tcl`, then `ECO_STEP=hold` | repair on a routed database (`9_route.odb` to `9_eco.odb`); run so far only on copies of the routed lane, and not yet a make stage |
+| `make eco-top` | repair on the routed top (`9_route.odb` to `9_eco.odb`, `flow/eco.tcl`); run so far only on copies, and not in the path to the hand-off views |
+| `ROUTE_RESUME=9_route_main` (or `9_route_round1`) with the command of `9_route` in `flow/top.mk` | the top's detailed-route stage from its database after the main route or the antenna round |
 | `scripts/scan_shift.sh`, `scripts/xprop.sh`, `scripts/ir_drop.sh` | scan shift, four-state simulation, IR-drop sum |
 | `scripts/run_bench.sh`, `scripts/run_lane_tb.sh` | the top-level testbench, the lane testbench at three sizes |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` |
