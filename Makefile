@@ -193,6 +193,9 @@ include flow/eco.mk
 # ECO on the routed lane
 include flow/lane_eco.mk
 
+# The top with the ECO lanes
+include flow/top_eco.mk
+
 # Sign-off of both levels from what make builds, then the project's own checks
 signoff: all
 	scripts/signoff.sh

@@ -6,7 +6,7 @@ HANDOFF := build/handoff
 LANE_ECO := build/tfm_lane_eco
 TOP_ECO := build/tfm_eco
 LANE_ECO_SDC ?= $(LANE_SDC)
-TOP_ECO_SDC ?= $(TOP_SDC)
+TOP_ECO_SDC ?= constraints/tfm_eco.sdc
 HANDOFF_ECO_SCRIPT ?=
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -62,12 +62,13 @@ $(eval $(call handoff_views,$(TOP_ECO),tfm,$(TOP_ECO_SDC),$(call handoff_lane_vi
 # Flat timing and clock insertion across both levels
 # The reports are handed off with their verdict, which the manifest records. A run that
 # leaves a figure out fails here, because its reports are incomplete.
-# $(1) top build folder, $(2) lane build folder, $(3) top constraints, $(4) lane constraints
+# $(1) top build folder, $(2) lane build folder, $(3) top constraints, $(4) lane constraints,
+# $(5) tied or live for the lanes' res_delay[15] (scripts/flat_timing.tcl)
 define handoff_flat_timing
 $(1)/flat_timing/summary.rpt $(foreach corner,slow fast,$(1)/flat_timing/insertion_$(corner)/summary.txt): \
 		HANDOFF_FLAT = FLAT_REPORTS=$(1)/flat_timing FLAT_TOP_NETLIST=$(1)/10_final.v \
 		FLAT_TOP_SPEF='$(1)/10_final_{corner}.spef' FLAT_LANE_NETLIST=$(2)/10_final.v \
-		FLAT_LANE_SPEF='$(2)/10_final_{corner}.spef' FLAT_SDC=$(3) FLAT_LANE_SDC=$(4)
+		FLAT_LANE_SPEF='$(2)/10_final_{corner}.spef' FLAT_SDC=$(3) FLAT_LANE_SDC=$(4) FLAT_RESULT_BIT=$(5)
 $(1)/flat_timing/summary.rpt $(foreach corner,slow fast,$(1)/flat_timing/insertion_$(corner)/summary.txt): \
 		$(1)/10_final.v $(2)/10_final.v $(foreach corner,slow fast,$(1)/10_final_$(corner).spef $(2)/10_final_$(corner).spef) \
 		$(3) $(4)
@@ -92,5 +93,5 @@ $(foreach corner,slow fast,$(1)/flat_timing/insertion_$(corner)/summary.txt) &: 
 			|| { echo "handoff: clock insertion of $(1) left figures out at the $$$$corner corner"; exit 1; }; \
 	done
 endef
-$(eval $(call handoff_flat_timing,$(TOP),$(LANE),$(TOP_SDC),$(LANE_SDC)))
-$(eval $(call handoff_flat_timing,$(TOP_ECO),$(LANE_ECO),$(TOP_ECO_SDC),$(LANE_ECO_SDC)))
+$(eval $(call handoff_flat_timing,$(TOP),$(LANE),$(TOP_SDC),$(LANE_SDC),tied))
+$(eval $(call handoff_flat_timing,$(TOP_ECO),$(LANE_ECO),$(TOP_ECO_SDC),$(LANE_ECO_SDC),live))

@@ -15,13 +15,16 @@ set flat(top_spef) [string map [list "{corner}" $flat(corner)] [setting FLAT_TOP
 set flat(lane_netlist) [setting FLAT_LANE_NETLIST build/tfm_lane/10_final.v]
 set flat(lane_spef) [string map [list "{corner}" $flat(corner)] [setting FLAT_LANE_SPEF {build/tfm_lane/10_final_{corner}.spef}]]
 set flat(sdc) [setting FLAT_SDC constraints/tfm.sdc]
+# FLAT_RESULT_BIT says whether the lanes tie res_delay[15] low (tied, the frozen design) or
+# drive it from a register (live, the ECO, with constraints/tfm_eco.sdc as FLAT_SDC).
+set flat(result_bit) [setting FLAT_RESULT_BIT tied]
 set flat(lane_sdc) [setting FLAT_LANE_SDC constraints/tfm_lane.sdc]
 set flat(lanes) {u_lane0 u_lane1 u_lane2 u_lane3}
 set flat(problems) {}
 set flat(start) [clock milliseconds]
 
-if {$flat(mode) ni {func shift} || $flat(corner) ni {slow fast}} {
-    puts "flat: PROBLEM FLAT_MODE must be func or shift and FLAT_CORNER slow or fast"
+if {$flat(mode) ni {func shift} || $flat(corner) ni {slow fast} || $flat(result_bit) ni {tied live}} {
+    puts "flat: PROBLEM FLAT_MODE must be func or shift, FLAT_CORNER slow or fast, FLAT_RESULT_BIT tied or live"
     puts "flat timing $flat(mode) $flat(corner): FAIL"
     exit 1
 }
@@ -286,9 +289,10 @@ proc design_limits {file level} {
     return $limits
 }
 
-# Check the lanes' res_delay[15] case analysis against the netlist
-# Each lane ties the bit low, so before the SDC is read the constant must already be there,
-# and the SDC must then hold every lane's pin at 0.
+# Check the lanes' res_delay[15] against the netlist and the case analysis
+# In the frozen design each lane ties the bit low, so before the SDC is read the constant must
+# already be there, and the SDC must then hold every lane's pin at 0. In the ECO each lane drives
+# it from a register, and no case analysis may hold it.
 proc check_result_tie {stage} {
     global flat
     set pins [get_pins -quiet {u_lane*/res_delay[15]}]
@@ -298,25 +302,30 @@ proc check_result_tie {stage} {
         problem "u_lane*/res_delay\[15\] matches {$names}, expected {$wanted}"
         return
     }
+    set live [expr {$flat(result_bit) eq "live"}]
     set before [llength $flat(problems)]
     foreach pin $pins {
         if {$stage eq "netlist"} {
             set drivers [get_fanin -to $pin -flat -pin_levels 1]
             set values [lsort -unique [lmap driver $drivers { sta::pin_sim_logic_value $driver }]]
             set labels [lmap driver $drivers { get_full_name $driver }]
-            if {$values ne "0"} {
+            if {!$live && $values ne "0"} {
                 problem "[get_full_name $pin] is driven by {$labels} at {$values}, not tied low: the case analysis would hide a path"
+            } elseif {$live && $values in {0 1}} {
+                problem "[get_full_name $pin] is driven by {$labels} at the constant $values, but the ECO drives it from a register"
             }
-        } elseif {[sta::pin_case_logic_value $pin] ne "0"} {
+        } elseif {!$live && [sta::pin_case_logic_value $pin] ne "0"} {
             problem "the SDC's case analysis does not hold [get_full_name $pin] at 0"
+        } elseif {$live && [sta::pin_case_logic_value $pin] in {0 1}} {
+            problem "the SDC's case analysis holds [get_full_name $pin] at [sta::pin_case_logic_value $pin], hiding the ECO's path"
         }
     }
     if {[llength $flat(problems)] > $before} {
         return
     } elseif {$stage eq "netlist"} {
-        progress "res_delay\[15\] of every lane is tied low inside the lane"
+        progress [expr {$live ? "res_delay\[15\] of every lane is driven by a register" : "res_delay\[15\] of every lane is tied low inside the lane"}]
     } else {
-        progress "res_delay\[15\] case analysis holds the 4 lane pins at 0"
+        progress [expr {$live ? "no case analysis holds the 4 lanes' res_delay\[15\]" : "res_delay\[15\] case analysis holds the 4 lane pins at 0"}]
     }
 }
 

@@ -22,7 +22,8 @@ case "$level" in
         echo "usage: $0 [all|lane|top] [netlist [lane netlist]]"
         echo "       $0 lane [tfm_lane.v]"
         echo "       $0 top [tfm.v [tfm_lane.v]]"
-        echo "LANE_NETLIST and TOP_NETLIST change the default netlists, SIMULATOR=icarus runs four-state"
+        echo "LANE_NETLIST and TOP_NETLIST change the default netlists, SIMULATOR=icarus runs four-state;"
+        echo "each chain report is the reports/scan_chains.rpt beside its netlist, or LANE_SCAN_REPORT and TOP_SCAN_REPORT"
         echo "scan shift: FAIL"
         exit 2
         ;;
@@ -171,10 +172,11 @@ print(max(lengths) if lengths and None not in lengths else trace["scan_flops"])'
     done
 
     # Compare the streams with the trace
-    local report=build/tfm_lane/reports/scan_chains.rpt
+    # The flow's chain report lies beside each netlist, as in build/tfm_lane_eco/reports
+    local report=${LANE_SCAN_REPORT:-$(dirname "$lane_netlist")/reports/scan_chains.rpt}
     local resets="rst_n"
     if [ "$name" = top ]; then
-        report=build/tfm/reports/scan_chains.rpt
+        report=${TOP_SCAN_REPORT:-$(dirname "$top_netlist")/reports/scan_chains.rpt}
         resets="rst_n and axi_aresetn"
     fi
     # shellcheck disable=SC2086

@@ -5,8 +5,8 @@
 # the lane testbench at three sizes, the four-state simulation, signoff's lock, design, bench, coverage
 # and mutant checks at both levels, the lane flow through global placement
 # with its floorplan check, and signoff's early constraint checks at both
-# levels. The invalid-delay ECO's patched copy gets its cases, lane testbench
-# and signoff's function checks at both levels. Independent jobs run side by side.
+# levels. The invalid-delay ECO's patched copy gets its cases, lane testbench,
+# the check that it leaves the top's RTL alone, and signoff's function checks at both levels. Independent jobs run side by side.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -46,8 +46,22 @@ start_job signoff_tfm_lane signoff run signoff/tfm_lane.toml --only lock,design,
     --out build/test/signoff_tfm_lane -j "$threads"
 start_job flow_lane make ci-lane THREADS="$threads"
 start_job synth_top make synth-top
-eco_jobs=(eco_cases eco_lane_tb signoff_tfm_eco signoff_tfm_lane_eco)
+eco_jobs=(eco_cases eco_lane_tb eco_top_rtl signoff_tfm_eco signoff_tfm_lane_eco)
+# The ECO top keeps the routed top as it is, which holds only while the patches leave the top's
+# own RTL alone: the check passes on the patched copy and fails on a copy with one file changed.
+eco_top_rtl() {
+    python3 scripts/eco_top_rtl.py design.json designs/tfm_lane.json build/eco/src || return 1
+    local bad=build/test/eco_top_rtl_bad
+    rm -rf "$bad" && mkdir -p "$bad" && cp -r build/eco/src/. "$bad/" || return 1
+    echo "// changed" >> "$bad/rtl/tfm_distributor.sv"
+    if python3 scripts/eco_top_rtl.py design.json designs/tfm_lane.json "$bad"; then
+        echo "test: eco_top_rtl passed a copy with rtl/tfm_distributor.sv changed"
+        return 1
+    fi
+    echo "test: eco_top_rtl failed on the changed copy, as it must"
+}
 if [ "$eco_src" -eq 0 ]; then
+    start_job eco_top_rtl eco_top_rtl
     start_job eco_cases make eco-cases
     start_job eco_lane_tb make eco-lane-tb
     start_job signoff_tfm_eco signoff run signoff/tfm_eco.toml --only lock,design,bench,coverage,mutants \

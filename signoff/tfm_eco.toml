@@ -26,15 +26,16 @@ layers = ["met4", "met5"]
 except = []  # filled by the physical ECO with each changed cell and rerouted net on met4 and met5
 reason = "the lanes take the invalid flag as an ECO, and the top keeps its outline, pins, grid and the placement of every cell"
 
-# Modes, selected in the constraints by the variable mode
+# Modes, selected in the constraints by the variable mode; constraints/tfm_eco.sdc
+# reads constraints/tfm.sdc and takes its case analysis off the lanes' res_delay[15]
 [[mode]]
 name = "func"
-sdc = ["constraints/tfm.sdc"]
+sdc = ["constraints/tfm_eco.sdc"]
 vars = { mode = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tfm.sdc"]
+sdc = ["constraints/tfm_eco.sdc"]
 vars = { mode = "shift" }
 
 # Memories and the hardened lane

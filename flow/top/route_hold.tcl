@@ -66,35 +66,60 @@ puts "route hold: repair_timing at the $corner corner"
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
 
-# Repair slew, load and setup on the final global routes
-# flow/top/global_route.tcl repairs them before its last full route, whose extra
-# iterations take nets round the congested column strips. The first two routed tops
-# left 1,022 and 883 pins over the slew limit at sign-off.
-if {$corner eq "slow"} {
-    touch_detours
-    report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/${stage}_electrical_before.rpt
-    puts "route hold: repair_design and repair_timing on the final routes"
-    repair_design -slew_margin 25 -cap_margin 25
-    repair_timing -setup -repair_tns 100
-
-    # Repair again the slews that timing repair leaves
-    # Timing repair removes buffers as one of its moves, and on the 1.4:1 die it left a
-    # 1,840 um north-south net from the tile_ready side with a slew of 1.24 ns.
-    repair_design -slew_margin 25 -cap_margin 25
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion.rpt
 check_placement -verbose
 
-# Route again the nets that the incremental route took far round, twice at most
+# Repair slew, load and setup on the final global routes
+# flow/top/global_route.tcl repairs them before its last full route, whose extra
+# iterations take nets round the congested column strips. The first two routed tops
+# left 1,022 and 883 pins over the slew limit at sign-off.
+# Each step has an incremental route of its own. With the detours marked, both repairs and
+# the hold buffers in one incremental route, the route of run top 18 stopped in the first
+# timing-repair move with GRT-0228 (a horizontal edge's usage at 65,535, a count taken
+# below zero).
 if {$corner eq "slow"} {
+    # Route again the nets that the route took far round, twice at most
     for {set pass 1} {$pass <= 2} {incr pass} {
         global_route -start_incremental
         set touched [touch_detours]
         global_route -end_incremental
         if {!$touched} break
     }
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/${stage}_electrical_before.rpt
+
+    puts "route hold: repair_design on the final routes"
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 25 -cap_margin 25
+    detailed_placement
+    global_route -end_incremental
+
+    puts "route hold: repair_timing on the final routes"
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100
+    detailed_placement
+    global_route -end_incremental
+
+    # Repair again the slews that timing repair leaves
+    # Timing repair removes buffers as one of its moves, and on the 1.4:1 die it left a
+    # 1,840 um north-south net from the tile_ready side with a slew of 1.24 ns.
+    puts "route hold: repair_design after timing repair"
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 25 -cap_margin 25
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion_repair.rpt
+    check_placement -verbose
+
     # A net still far round is repaired on its routed length
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        global_route -start_incremental
+        set touched [touch_detours]
+        global_route -end_incremental
+        if {!$touched} break
+    }
     if {[touch_detours 0]} {
         puts "route hold: the nets above are still far round after two routes, repair_design on them"
         global_route -start_incremental
