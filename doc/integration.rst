@@ -12,12 +12,12 @@ derived in `plan <plan.rst>`__. Measured figures name the run in
 Outline
 -------
 
-The top is 2,133.48 x 2,986.56 um (1.3999:1, 6.372 mm2) in the floorplan of
-commit ``c8c84f5``, with core margins of 4.6 um on the east and west sides and
-5.44 um at the north and south. This floorplan has been placed and its global
-route tried (run top 11), but it has not been routed in detail, so the outline
-can still change.
-The last routed top (run top 8) was 2,173.50 x 2,864.16 um.
+The top is 2,133.48 x 2,997.44 um (1.4050:1, 6.395 mm2) in the floorplan of
+commit ``fb61436``, with core margins of 4.6 um on the east and west sides and
+5.44 um at the north and south. This floorplan has been placed and routed
+globally (runs top 16 to 18), but it has not yet been routed in detail
+without violations, so the outline can still change.
+The last top routed in detail (run top 8) was 2,173.50 x 2,864.16 um.
 
 The lane is 642.16 x 1,055.36 um (384 rows of 2.72 um), and its outline is
 frozen. The west lanes (``u_lane0``, ``u_lane2``) are placed R0 and the east
