@@ -197,5 +197,5 @@ include flow/lane_eco.mk
 include flow/top_eco.mk
 
 # Sign-off of both levels from what make builds, then the project's own checks
-signoff: all
+signoff: all eco-lane abstract-lane-eco eco-top-lanes
 	scripts/signoff.sh

@@ -489,8 +489,9 @@ that the band and the south strip leave:
      - 479.78 + 2 x 180 strip, on the site grid
      - 839.96
    * - profile gaps
-     - (band - 4 x 397.5) / 3, with the SRAM tops on the 6.9 um grid
-     - about 183
+     - (band - 4 x 397.5) / 4, one above each memory, with the SRAM tops on
+       the 6.9 um grid
+     - about 137
    * - south strip
      - streamer band 41.12 + tile memory 416.54 + writer band 37.38
      - 495.04
@@ -513,8 +514,13 @@ memories are stacked north to south as ``u_profile_xz0``,
 ``u_profile_tangent0``, ``u_profile_xz1`` and ``u_profile_tangent1``, R0, so
 that port 0 (bottom and left edges) faces the west lanes and port 1 (top and
 right edges) the east lanes. Each copy then lies within the height of the two
-lanes it serves. The gaps between the memories have rows with taps, so that
-every read-data pin gets a buffer within about 100 um. The tile memories stand
+lanes it serves, ``u_profile_tangent0`` reaching 16 um below the north lanes.
+The gaps between the memories have rows with taps, so that
+every read-data pin gets a buffer within about 100 um. The fourth gap is a
+channel of every layer above ``u_profile_xz0``, where the wires between the
+north strip and the column strips turn, and where that memory's top-edge pins
+(``dout1``, ``clk1``) open; with the memory flush with the band's top, the
+global route was over capacity there (runs/top_09_north_routing.rst). The tile memories stand
 side by side in the south strip, mirrored (MX) so that port 0 faces the writer
 band to the north and port 1 faces the streamer band and the ``tile_`` pins on
 the south edge. The 60 um gap between them carries their side pins. Every

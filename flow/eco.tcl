@@ -115,12 +115,13 @@ try {
     }
 
     # Start an incremental global route, with the layer adjustments of the global route stage
-    set layer_adjustments [dict get {
-        tfm_lane {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
-        tfm {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
-    } $level]
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+    if {$level eq "tfm"} {
+        source flow/top/route_layers.tcl
+        set_top_routing_adjustments
+    } else {
+        foreach {layer adjustment} {met1 0.6 met2 0.45 met3 0.2 met4 0.15} {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
     }
     global_route -start_incremental
 

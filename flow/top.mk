@@ -66,19 +66,19 @@ $(TOP)/stamps/7_cts: $(TOP)/7_tree.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/8_global_route: $(TOP)/7_cts.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/global_route.tcl flow/antenna.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/global_route.tcl flow/top/route_layers.tcl flow/antenna.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/8_trim: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/route_trim.tcl flow/top/clock_trim.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/route_trim.tcl flow/top/route_layers.tcl flow/top/clock_trim.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/8_hold: $(TOP)/8_trim.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/route_hold.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/route_hold.tcl flow/top/route_layers.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_eco: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/eco.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/eco.tcl flow/top/route_layers.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/final.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)

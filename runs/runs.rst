@@ -299,12 +299,69 @@ not reach that check.
      - `lane_eco_diff <lane_eco_diff.rst>`__
    * - top 18
      - ``tfm``
-     - global route and trim; the routed-guide repair stopped (GRT-0228)
-     - -0.071 after the tree; -0.521 after global route
+     - detailed route, stopped in its second iteration
+     - -0.071 after the tree; -0.521 after global route; -0.664 on the
+       guides after the routed-guide repair and its 601 diodes
      - -12.330 after global route
+     - +0.039 (slow corner, guides)
+     - 0 with margins of 0.1 on met1 and met2; 1,289 with 0.25, 0.15, 0.05;
+       6,707 with 0.35, 0.2, 0.1, 0.05
+     - 186,486 after the first iteration (89% of those listed in the north
+       strip, 110,544 met1 shorts), rising in the second
+     - as top 17, density 0.45, one site clear beside the north strip's
+       cells; routed-guide repairs in incremental routes of their own
+     - `top_08_strip_height <top_08_strip_height.rst>`__,
+       `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 19
+     - ``tfm``
+     - tree, stopped (groups still apart after 25 pad buffers)
+     - -4.502 after detailed placement
+     - -174.274 after detailed placement
      - not run
-     - 0
      - not run
-     - as top 17, density 0.45, one site clear beside the north strip's cells
-     - `top_08_strip_height <top_08_strip_height.rst>`__
-
+     - not run
+     - as top 18, density 0.35
+     - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 20
+     - ``tfm``
+     - global route, stopped with overflow
+     - -4.803 after detailed placement; -0.475 after the tree
+     - -1.771 after the tree
+     - not run
+     - 10,454 after five iterations with the north strip's margins
+     - not run
+     - as top 18, routability-driven second placement pass
+     - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 21
+     - ``tfm``
+     - global placement, stopped (floating-point exception)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as top 20, with the router's congestion estimate
+     - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 22
+     - ``tfm``
+     - global route, ended with overflow (GRT-0116)
+     - -4.742 after detailed placement; -0.615 after the tree
+     - -2.684 after the tree
+     - not run
+     - 2,891 after five iterations; 4,751 at the end of the stage's first
+       route
+     - not run
+     - as top 20, with a channel above ``u_profile_xz0`` and the north
+       strip's margins
+     - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 23
+     - ``tfm``
+     - global route
+     - -1.246 after detailed placement; +0.036 after the tree
+     - 0 after the tree
+     - not run
+     - 1,997 after five iterations
+     - not run
+     - as top 18 (no routability pass), with the channel and the north
+       strip's margins, 6 threads
+     - `top_09_north_routing <top_09_north_routing.rst>`__

@@ -20,9 +20,11 @@ check() {
     tail -n 3 "build/logs/signoff_$name.log"
 }
 
-# The sign-off command, the lane first since the top reads its run
+# The sign-off command, the lane first since the top reads its run, then the ECO builds
 check tfm_lane signoff run signoff/tfm_lane.toml --record
 check tfm signoff run signoff/tfm.toml --record
+check tfm_lane_eco signoff run signoff/tfm_lane_eco.toml --record
+check tfm_eco signoff run signoff/tfm_eco.toml --record
 
 # The project's own checks
 check flat_timing scripts/flat_timing.sh
@@ -33,6 +35,16 @@ check ir_drop scripts/ir_drop.sh
 check floorplan_lane make check-lane
 check floorplan_top make check-top
 check route_detours env LEVEL=tfm openroad -exit -no_init -no_splash scripts/route_detours.tcl
+
+# The same checks across both levels of the ECO build (make eco-lane eco-top-lanes)
+eco_flat=(env FLAT_REPORTS=build/tfm_eco/flat_timing FLAT_TOP_NETLIST=build/tfm_eco/10_final.v
+    "FLAT_TOP_SPEF=build/tfm_eco/10_final_{corner}.spef" FLAT_LANE_NETLIST=build/tfm_lane_eco/10_final.v
+    "FLAT_LANE_SPEF=build/tfm_lane_eco/10_final_{corner}.spef" FLAT_SDC=constraints/tfm_eco.sdc FLAT_RESULT_BIT=live)
+check eco_flat_timing "${eco_flat[@]}" scripts/flat_timing.sh
+check eco_clock_insertion "${eco_flat[@]}" scripts/clock_insertion.sh
+check eco_scan_shift env SCAN_BUILD=build/scan_sim_eco LANE_NETLIST=build/tfm_lane_eco/10_final.v \
+    TOP_NETLIST=build/tfm_eco/10_final.v scripts/scan_shift.sh
+check eco_ir_drop env IR_OUT=build/tfm_eco/ir_drop scripts/ir_drop.sh build/tfm_lane_eco/10_final.odb build/tfm_eco/10_final.odb
 
 echo "signoff: ${#passed[@]} passed (${passed[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"
 [ ${#failed[@]} -eq 0 ]

@@ -5,9 +5,14 @@ source flow/top/pins.tcl
 
 # Outline in um, for the lane of 642.16 x 1055.36
 # The lane band holds two lanes above each other with a plain channel between them,
-# and the central column beside it holds the four profile macros with three equal gaps:
+# and the central column beside it holds the four profile macros with four equal gaps, the
+# fourth a channel above u_profile_xz0:
 #   band   = 2 x lane height + channel               = 2 x 1055.36 + 29.92 = 2140.64
-#   gap    = (band - 4 x 397.5) / 3                  = 183.55
+#   gap    = (band - 4 x 397.5) / 4                  = 137.66
+# Every wire between the north strip and the column strips turns at the column's north end. With
+# u_profile_xz0 flush with the band's top, its macro blocked met1 to met4 there, and five
+# iterations of a global route left 10,454 gcells over capacity, 3,993 of them in the north
+# strip and 5,229 in gcells over the macros; with the channel, 1,997 (runs/top_09_north_routing.rst).
 #   column = 479.78 + 2 x strip, up to the site grid  = 839.96
 #   core   = 2 x lane width + column                 = 2124.28 wide
 #   die    = core + 2 x 4.60                          = 2133.48 wide
@@ -68,7 +73,7 @@ lassign [size_of $lane_master] lane_width lane_height
 lassign [size_of $profile_master] profile_width profile_height
 lassign [size_of $tile_master] tile_width tile_height
 set band [expr {2 * $lane_height + $channel}]
-set gap [expr {($band - 4 * $profile_height) / 3}]
+set gap [expr {($band - 4 * $profile_height) / 4}]
 set column [snap [expr {$profile_width + 2 * $strip}] $site_width ceil]
 set core_width [expr {2 * $lane_width + $column}]
 set core_x [list $margin_x [expr {$margin_x + $core_width}]]
@@ -113,7 +118,7 @@ place_fixed u_lane1 $east $lane_north MY
 place_fixed u_lane2 $west $band_bottom R0
 place_fixed u_lane3 $east $band_bottom MY
 
-# Stack the profile macros in the column, north to south
+# Stack the profile macros in the column from the band's bottom, a gap above each
 # Each top edge moves to the nearest point of the SRAM grid, so the gaps become 57.9, 64.8
 # and 57.9 um for a 60.24 um gap, and the stack may stand out of the band by up to 3.45 um.
 set column_x [expr {$west + $lane_width}]

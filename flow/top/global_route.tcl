@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/antenna.tcl
+source flow/top/route_layers.tcl
 
 set diode_cell sky130_fd_sc_hd__diode_2
 
@@ -14,16 +15,6 @@ set diode_cell sky130_fd_sc_hd__diode_2
 # one round were lane inputs, and the true area cleared 33 of them.
 set macro_gate_area 0.06
 set lane_gate_area [lane_input_gate_area]
-
-# Layer capacity adjustments
-# Vertical wires cross the lane band only in the column strips, since the lanes and
-# the profile macros block met1 to met4 and met5 runs across, and the control logic's
-# wiring runs east to west along the north strip. On the 1.4:1 die the margins of
-# the 1.32:1 die (0.35, 0.2, 0.1, 0.05 on met1 to met4) left an overflow of 15,842 after five
-# iterations, mostly on the north strip's east-west tracks; 0.15 and 0.1 on met1 and met2 left
-# 1,524. With the 351 um north strip, the full route still ended with 50, on met3 in the north
-# strip where the strips' nets turn east and west, so met1 gives up only a tenth.
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
 
 # The slow corner alone, for the reason given in flow/top/cts.tcl. Hold was repaired
 # after the tree with a margin that covers the routed wires.
@@ -59,10 +50,8 @@ foreach name [list $profile_master $tile_master] {
     close $out
 }
 
-# Route globally
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Route globally, with the layer adjustments of flow/top/route_layers.tcl
+set_top_routing_adjustments
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports_dir/8_congestion.rpt

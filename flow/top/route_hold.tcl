@@ -7,10 +7,10 @@
 # element-table scan-data paths after routing (-0.232 ns fast, -0.399 ns slow).
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/route_layers.tcl
 
 set hold_margin 0.05
 set diode_cell sky130_fd_sc_hd__diode_2
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
 
 # Mark for routing again the nets that a route took far round
 # Repair reads a net's length from its pins, so it can't see such a detour. The
@@ -57,9 +57,7 @@ set_placement_rc
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Repair hold on the global-route estimate
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_top_routing_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts "route hold: repair_timing at the $corner corner"

@@ -6,8 +6,8 @@
 # lane pins and trims again, all on global-route parasitics, before hold is repaired.
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/route_layers.tcl
 
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
 # Slew above which a tree net is split, under the SDC's 0.5 ns
 set split_slew 0.4
 set lane_tolerance 0.04
@@ -35,9 +35,7 @@ foreach inst [$block getInsts] {
 }
 set kept $designed_cells
 
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_top_routing_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}

@@ -1,0 +1,35 @@
+# Layer capacity adjustments of the top's global routes
+# Vertical wires cross the lane band only in the column strips, since the lanes and the profile
+# macros block met1 to met4 and met5 runs across, and the control logic's wiring runs east to
+# west along the north strip. On the 1.4:1 die the margins of the 1.32:1 die (0.35, 0.2, 0.1,
+# 0.05 on met1 to met4) left an overflow of 15,842 after five iterations, mostly on the north
+# strip's east-west tracks, and with the 351 um north strip the route still overflowed, so
+# elsewhere met1 and met2 give up only a tenth.
+# In the north strip that promised met1 tracks that the detailed router could not use: run top
+# 18 routed globally with no overflow, and its detailed route's first iteration left 186,486
+# violations, 89% of them in the north strip, 110,544 of them shorts on met1, with 1.31 m of
+# its 3.65 m of wire on met1. The north strip therefore keeps the 1.32:1 die's margins on met1
+# and met2, which that die's detailed route met in 14 iterations.
+set ::top_layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
+set ::top_north_adjustments {met1 0.35 met2 0.2}
+
+proc set_top_routing_adjustments {} {
+    foreach {layer adjustment} $::top_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    # The north strip runs from the highest macro edge to the core's top
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bottom 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set bottom [expr {max($bottom, [[$inst getBBox] yMax])}] }
+    }
+    set core [$block getCoreArea]
+    set region [lmap value [list [$core xMin] $bottom [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+    foreach {layer adjustment} $::top_north_adjustments {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+    puts [format "route layers: %s, and in the north strip (%.2f %.2f %.2f %.2f) %s" \
+        $::top_layer_adjustments {*}$region $::top_north_adjustments]
+}

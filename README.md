@@ -23,23 +23,30 @@ the same floorplan (run top 10) is described in runs/top_06_clock_trim.rst.
 The top's floorplan is the specified 1.4:1 with its control logic fenced into
 a full-width north strip. Since commit `fb61436` the die takes the height that
 the die-area goal allows (2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2) and the
-north strip is 350.88 um, and the full global route of the top ends with no
-overflow (runs top 15 to 18, runs/top_08_strip_height.rst). Its detailed route
-does not converge yet: run top 17 left 233,086 violations after the first
-iteration, 88% of them over the register file in the north strip. Run top 18
-(density 0.45, a site clear beside the north strip's cells) routed globally
-with no overflow, and its routed-guide repair then stopped inside the router
-(GRT-0228, an edge usage of 65,535). So the top's sign-off figures
-below still come from the 1.32:1 die of runs top 8 and 10. The RTL is frozen
-at `4d349de`.
+north strip is 350.88 um. Its detailed route does not converge: run top 18 left
+186,486 violations after the first iteration, 89% of them in the north strip
+and most of them met1 shorts. The global route had no overflow only because
+its margins of 0.1 on met1 and met2 promised tracks that the detailed router
+can't use there; with the margins of the 1.32:1 die the same tree overflows
+(runs/top_09_north_routing.rst). A channel above `u_profile_xz0`, where the
+north strip's wires turn into the column strips, and the 1.32:1 die's margins
+in the north strip alone cut the overflow of a five-iteration route from
+10,454 to 1,997 (runs top 20 and 23), but no placement has yet routed
+globally without overflow at margins the detailed router can meet. So the
+top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
+10. The RTL is frozen at `4d349de`.
 
 The late change, the invalid flag in bit 15 of a delay, is taken as an ECO
 ([doc/eco.rst](doc/eco.rst)): patches in `eco/` for the RTL, model, cases and
 benches, and a scripted stage on the routed lane (`make eco-lane`). `signoff
 run signoff/tfm_lane_eco.toml --record` gave SIGNOFF PASS for the ECO lane
-(run lane ECO 1). The top with four ECO lanes (`signoff/tfm_eco.toml`) passes
-its function checks only, since the frozen top has no routed database on the
-1.4:1 floorplan. Release 1.0 is not declared.
+(run lane ECO 1), and its final netlist passes scan shift. The top with four
+ECO lanes has its stage (`make eco-top-lanes`: the routed top with the ECO
+lane's GDS and views, since the patches leave the top's RTL alone) and its
+constraints (`constraints/tfm_eco.sdc`, without the case analysis on
+`res_delay[15]`), but it passes its function checks only, since the frozen
+top has no routed database on the 1.4:1 floorplan. Release 1.0 is not
+declared.
 
 ## Targets and results
 
@@ -47,7 +54,9 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
 `4d349de`; rows marked top 8 come from the flow of commit `5ae5363` with the
 lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Rows marked
 "top 11" come from the flow of `c8c84f5` (placement and global route only),
-rows marked top 15 to 18 from the flows of `fb61436` to this README's commit,
+rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
+from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
+runs/top_09_north_routing.rst names,
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
 round left out, run outside the flow and not recorded in `runs/signoff.csv`,
@@ -82,8 +91,9 @@ netlists and extracted SPEFs.
 | die aspect | about 1.4:1 | 2,173.50 x 2,864.16 um, 1.32:1, after the column strips were widened to 200 um for routing | top 8 |
 | die aspect and area, 1.4:1 floorplan | 1.4:1, 6.4 mm2 | 2,133.48 x 2,986.56 um, 1.3999:1, 6.372 mm2; not yet routed | top 11, `make check-top` |
 | nets across the north lanes | half the strips' met2 and met4 tracks | 340 of 1,174 tracks (686 of 1,304 on the 1.32:1 die) | top 11 and top 10, `make check-top` |
-| global-route overflow, 1.4:1 floorplan | none | 0 with the 350.88 um north strip (1,671 on the 312.80 um strip, run top 11) | tops 15 to 18 |
-| detailed-route violations, 1.4:1 floorplan | none | **233,086** after the first iteration, not converging | top 17 |
+| global-route overflow, 1.4:1 floorplan | none | 0 with the 350.88 um north strip at margins of 0.1 on met1 and met2 (1,671 on the 312.80 um strip, run top 11), which the detailed route can't meet | tops 15 to 18 |
+| detailed-route violations, 1.4:1 floorplan | none | **233,086** after the first iteration, not converging (top 17); **186,486** at density 0.45, rising in the second (top 18) | tops 17 and 18 |
+| global-route overflow at the 1.32:1 die's margins in the north strip | none | **1,997** after five iterations, with the channel above `u_profile_xz0` | top 23 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -114,18 +124,18 @@ four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` (run top 8) or above:
 
-- The top's detailed route on the 1.4:1 floorplan. Global routing is clean,
-  but the register file's area in the north strip is packed too closely for
-  the detailed router (run top 17). Run top 18 spreads it and routes globally
-  with no overflow, but its routed-guide stage stopped on GRT-0228 in the
-  incremental route of timing repair, which was not looked into.
+- The top's detailed route on the 1.4:1 floorplan. The north strip over the
+  column is short of tracks at margins the detailed router can meet (runs top
+  18 to 23); the routed-guide stage's GRT-0228 stop is fixed (`4bbd488`).
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
   to the final views.
-- The top with four ECO lanes: build, `signoff run signoff/tfm_eco.toml`,
-  flat timing, clock insertion, scan shift and IR drop with the ECO lanes,
-  and release 1.0.
+- The top with four ECO lanes: its build (`make eco-top-lanes`, written and
+  checked only up to the test of the top's RTL), `signoff run
+  signoff/tfm_eco.toml`, and flat timing, clock insertion, scan shift and IR
+  drop with the ECO lanes (in `scripts/signoff.sh`, not yet run), and release
+  1.0.
 - Top antennas, slew, setup in `func` (`prof_valid` paths), hold on
   `axi_phase`, and the clocks row of `signoff/pending`, all from runs top 8
   and 10 on the 1.32:1 die. Since `ab3f382` both resets are held released in
@@ -168,13 +178,14 @@ pictures need xvfb.
 |---|---|
 | `make test` | the test suite that CI runs (about 15 minutes on 15 cores) |
 | `make` | both levels from synthesis to GDS, with the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/` |
-| `make signoff` | `make`, then `signoff run --record` on both levels and the project's own checks (hours) |
+| `make signoff` | `make` and the ECO builds, then `signoff run --record` on both levels, frozen and ECO, and the project's own checks on both builds (hours) |
 | `make place-lane cts-lane route-lane final-lane abstract-lane` | the lane stage by stage |
 | `make place-top cts-top route-top final-top check-top` | the top stage by stage, with the lane's views |
 | `make handoff` (`handoff-frozen`, `handoff-lane`) | the hand-off folder `build/handoff` with its manifest: views of both levels, frozen and ECO (only the frozen levels, only the frozen lane), see [integration notes](doc/integration.rst) |
 | `scripts/flat_timing.sh`, `scripts/clock_insertion.sh` | flat timing and clock insertion across both levels |
 | `make eco-top` | repair on the routed top (`9_route.odb` to `9_eco.odb`, `flow/eco.tcl`): setup, slew and load at the slow corner, hold at the fast and then the slow corner; not in the path to the final views |
 | `make eco-src`, `make eco-test` | the patched copy of the sources in `build/eco/src`, and its cases, testbenches and function sign-off at both levels |
+| `make eco-top-lanes` | the routed top with the ECO lanes in `build/tfm_eco`: the top's RTL checked unchanged by the patches, its database, netlists and parasitics copied, its GDS streamed with the ECO lane's, and its comparison with the routed top |
 | `make eco-lane` | the RTL patches of `eco/` taken as an ECO on the routed lane, `build/tfm_lane/10_final.odb` to `build/tfm_lane_eco` with GDS, SPEF, views and a comparison that stops on a moved pin, grid shape or cell ([runs/lane_eco_diff.rst](runs/lane_eco_diff.rst)) |
 | `make check-top`, `scripts/route_detours.tcl` | the floorplan check of the placed top, the list of nets routed over twice their pins' spanning tree |
 | `ROUTE_RESUME=9_route_main` (or `9_route_round1`) with the command of `9_route` in `flow/top.mk` | the top's detailed-route stage from its database after the main route or the antenna round |
