@@ -11,8 +11,9 @@ source flow/top/pins.tcl
 #   gap    = (band - 4 x 397.5) / 4                  = 137.66
 # Every wire between the north strip and the column strips turns at the column's north end. With
 # u_profile_xz0 flush with the band's top, its macro blocked met1 to met4 there, and five
-# iterations of a global route left 10,454 gcells over capacity, 3,993 of them in the north
-# strip and 5,229 in gcells over the macros; with the channel, 1,997 (runs/top_09_north_routing.rst).
+# iterations of a global route of a routability-driven placement left an overflow of 10,454,
+# 3,993 of it in the north strip and 5,229 over the macros; with the channel, 2,891 (runs top 20
+# and 22 in runs/top_09_north_routing.rst).
 #   column = 479.78 + 2 x strip, up to the site grid  = 839.96
 #   core   = 2 x lane width + column                 = 2124.28 wide
 #   die    = core + 2 x 4.60                          = 2133.48 wide

@@ -31,7 +31,8 @@ can't use there; with the margins of the 1.32:1 die the same tree overflows
 (runs/top_09_north_routing.rst). A channel above `u_profile_xz0`, where the
 north strip's wires turn into the column strips, and the 1.32:1 die's margins
 in the north strip alone cut the overflow of a five-iteration route from
-10,454 to 1,997 (runs top 20 and 23), but no placement has yet routed
+10,454 to 2,891 for the same placement method (runs top 20 and 22), and to
+1,997 with the plain placement (run top 23), but no placement has yet routed
 globally without overflow at margins the detailed router can meet. So the
 top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
 10. The RTL is frozen at `4d349de`.
