@@ -365,3 +365,14 @@ not reach that check.
      - as top 18 (no routability pass), with the channel and the north
        strip's margins, 6 threads
      - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 24
+     - ``tfm``
+     - global route, stopped with overflow after the antenna round
+     - +0.036 after the tree (run top 23's tree)
+     - 0 after the tree
+     - not run
+     - 205 after five iterations; 0 at the end of the first route; overflow
+       left after 100 iterations once 2,090 diodes were in
+     - not run
+     - as top 23, with 0.2 and 0.15 on met1 and met2 in the north strip
+     - `top_09_north_routing <top_09_north_routing.rst>`__

@@ -1,9 +1,9 @@
-Runs top 18 to 23: why the 1.4:1 top does not route in detail
+Runs top 18 to 24: why the 1.4:1 top does not route in detail
 ================================================================
 
-Runs top 18 to 23 look for the cause of the detailed router's failure on the
+Runs top 18 to 24 look for the cause of the detailed router's failure on the
 1.4:1 floorplan (runs top 17 and 18) and try three fixes at placement and
-global route. They were made in build clones at 8 threads (6 for top 23),
+global route. They were made in build clones at 8 threads (6 for tops 23 and 24),
 from the flow of ``4bbd488`` with the changes that each row names.
 
 Run top 18, continued: the routed-guide stage
@@ -160,3 +160,62 @@ over ``u_lane1`` in run top 22).
 ``make check-top`` on run top 23's placement: 48 checks, 0 missed (profile
 gaps of 137.66 um between the memories, the fourth above ``u_profile_xz0``).
 Its placed picture is ``runs/tfm_placed_channel.png``.
+
+Run top 24: lighter margins in the north strip
+----------------------------------------------
+
+Run top 23's tree with 0.2 and 0.15 on met1 and met2 in the north strip
+(0.1 on both elsewhere), five iterations and ``-allow_congestion``::
+
+    met1            595400        144937           24.34%             1 /  0 / 27
+    met2            545536        163166           29.91%             0 /  1 / 33
+    met3            478139        112345           23.50%             2 /  0 / 81
+    met4            339591         63533           18.71%             1 /  2 / 51
+    met5             78369         11126           14.20%             1 /  0 / 13
+
+205 over capacity, against 1,997 with 0.35 and 0.2. The global-route stage
+with these margins (``flow/top/route_layers.tcl``) then ran on run top 23's
+tree at 6 threads. Its first route, 50 iterations, ended with no overflow
+in 4 min 48 s::
+
+    met1            595400        147562           24.78%             0 /  0 /  0
+    met2            545536        162498           29.79%             0 /  0 /  0
+    Total          2037035        500466           24.57%             0 /  0 /  0
+
+``repair_design`` on the route's parasitics then reported GRT-0232
+(congestion too high) from the incremental routes of the nets it changed, so
+the stage now repairs on placement parasitics and routes every net again
+after the repair. By mistake, that version and two earlier ones ran at the
+same time in one build folder for about half an hour, writing one log, until
+the two older ones were stopped; figures after the first route come from the
+newest alone. Its antenna round put 2,090 diodes on the guides (1,564 nets
+over the ratio), and the full route that follows did not remove the overflow
+in 100 iterations and began dropping clock nets' non-default rules. It was
+stopped at the session's end, with no routed-guide stage and no detailed
+route. Whether the detailed router meets these margins in the north strip
+is what the next route has to show; run top 18's met1 shorts came at 0.1.
+
+How full the north strip is
+---------------------------
+
+On run top 23's tree, 960, 998 and 980 nets with a pin in the north strip
+cross the vertical lines x = 800, 1,066 and 1,300 um (the bounding boxes of
+their pins, from ``7_cts.odb``). Across the strip's 350.88 um, met1 has
+about 1,030 tracks (670 at a margin of 0.35), met3 516 and met5 about 100
+less the straps, so every such line through the column's width is about
+three quarters full before a net turns or a pin is reached. The strip's
+horizontal half-perimeter wire is 1.04 m and its vertical 0.46 m. Spreading
+along the strip (run top 19) cost the AXI read path over 4 ns, and the
+routability pass (runs top 20 and 22) moved the overflow rather than
+removing it. The strip needs fewer east-west nets over the column or more
+height, and neither was tried in this series. Synthesis is flat, so most of
+those nets' cells carry no module name, and their share by module was not
+measured.
+
+What was not run
+----------------
+
+No detailed route of runs top 19 to 24 was made, and no routed-guide stage
+after run top 18's. The stage's own global route of run top 23 (0.35 and 0.2
+in the north strip) still had overflow after 50 extra iterations and a
+second round with one clock net's non-default rule dropped, and was stopped.

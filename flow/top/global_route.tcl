@@ -56,13 +56,17 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports_dir/8_congestion.rpt
 
-# Repair with global-route parasitics, then route the changed nets again
-estimate_parasitics -global_routing
+# Repair on placement parasitics, then route every net again
+# With the route's parasitics, repair routes each net that it changes at once, in an
+# incremental route without extra iterations: with the north strip's margins that stopped
+# with GRT-0232 (congestion too high) in run top 24. The routed-guide stage repairs slews on
+# the final routes.
+estimate_parasitics -placement
 puts "global route: repair_design"
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/8_congestion_repair_design.rpt
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $reports_dir/8_congestion_repair_design.rpt
 
 # Repair antennas on the guides, ahead of timing repair
 # About 4,000 diodes went onto the long top wires, and one of them took the AXI read path

@@ -8,10 +8,12 @@
 # In the north strip that promised met1 tracks that the detailed router could not use: run top
 # 18 routed globally with no overflow, and its detailed route's first iteration left 186,486
 # violations, 89% of them in the north strip, 110,544 of them shorts on met1, with 1.31 m of
-# its 3.65 m of wire on met1. The north strip therefore keeps the 1.32:1 die's margins on met1
-# and met2, which that die's detailed route met in 14 iterations.
+# its 3.65 m of wire on met1. The north strip therefore gives up more of met1 and met2. The
+# 1.32:1 die's margins there (0.35 and 0.2), which that die's detailed route met in 14
+# iterations, left an overflow of 1,997 after five iterations and some after fifty (run top
+# 23); 0.2 and 0.15 left 205 after five and none at the end of the first route (run top 24).
 set ::top_layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
-set ::top_north_adjustments {met1 0.35 met2 0.2}
+set ::top_north_adjustments {met1 0.2 met2 0.15}
 
 proc set_top_routing_adjustments {} {
     foreach {layer adjustment} $::top_layer_adjustments {

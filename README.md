@@ -32,8 +32,11 @@ can't use there; with the margins of the 1.32:1 die the same tree overflows
 north strip's wires turn into the column strips, and the 1.32:1 die's margins
 in the north strip alone cut the overflow of a five-iteration route from
 10,454 to 2,891 for the same placement method (runs top 20 and 22), and to
-1,997 with the plain placement (run top 23), but no placement has yet routed
-globally without overflow at margins the detailed router can meet. So the
+1,997 with the plain placement (run top 23). With 0.2 and 0.15 on met1 and
+met2 in the north strip the first global route of that placement ends with
+no overflow (run top 24), but the route after the guides' antenna round
+still overflowed, and no top of this floorplan has reached the detailed
+router at margins it can be expected to meet. So the
 top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
 10. The RTL is frozen at `4d349de`.
 
@@ -57,7 +60,8 @@ lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Rows marked
 "top 11" come from the flow of `c8c84f5` (placement and global route only),
 rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
 from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
-runs/top_09_north_routing.rst names,
+runs/top_09_north_routing.rst names (top 24 with the global-route stage of
+this README's commit),
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
 round left out, run outside the flow and not recorded in `runs/signoff.csv`,
@@ -94,7 +98,7 @@ netlists and extracted SPEFs.
 | nets across the north lanes | half the strips' met2 and met4 tracks | 340 of 1,174 tracks (686 of 1,304 on the 1.32:1 die) | top 11 and top 10, `make check-top` |
 | global-route overflow, 1.4:1 floorplan | none | 0 with the 350.88 um north strip at margins of 0.1 on met1 and met2 (1,671 on the 312.80 um strip, run top 11), which the detailed route can't meet | tops 15 to 18 |
 | detailed-route violations, 1.4:1 floorplan | none | **233,086** after the first iteration, not converging (top 17); **186,486** at density 0.45, rising in the second (top 18) | tops 17 and 18 |
-| global-route overflow at the 1.32:1 die's margins in the north strip | none | **1,997** after five iterations, with the channel above `u_profile_xz0` | top 23 |
+| global-route overflow with the north strip's own margins | none | **1,997** after five iterations at 0.35 and 0.2 on met1 and met2 (top 23); 0 at the end of the first route at 0.2 and 0.15, but **overflow** left after 100 iterations once the antenna round's 2,090 diodes were in (top 24); both with the channel above `u_profile_xz0` | tops 23 and 24 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -127,7 +131,10 @@ Open, each with its figure in `signoff/pending` (run top 8) or above:
 
 - The top's detailed route on the 1.4:1 floorplan. The north strip over the
   column is short of tracks at margins the detailed router can meet (runs top
-  18 to 23); the routed-guide stage's GRT-0228 stop is fixed (`4bbd488`).
+  18 to 24): about 1,000 nets cross each vertical line through it over the
+  column. The routed-guide stage's GRT-0228 stop is fixed (`4bbd488`); the
+  global-route stage's route after its antenna round (2,090 diodes) still
+  overflows with the north strip's margins.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
