@@ -191,7 +191,7 @@ the two older ones were stopped; figures after the first route come from the
 newest alone. Its antenna round put 2,090 diodes on the guides (1,564 nets
 over the ratio), and the full route that follows did not remove the overflow
 in 100 iterations and began dropping clock nets' non-default rules. It was
-stopped at the session's end, with no routed-guide stage and no detailed
+stopped after 73 minutes of the stage, with no routed-guide stage and no detailed
 route. Whether the detailed router meets these margins in the north strip
 is what the next route has to show; run top 18's met1 shorts came at 0.1.
 
