@@ -6,7 +6,8 @@ TOP := build/tfm
 
 # Thread counts of the top's stages
 # Placement and routing give the same result only at the same thread count, so both are fixed.
-TOP_THREADS := 8
+# The placement that runs top 23 to 25 route was made at 6 threads.
+TOP_THREADS := 6
 TOP_ROUTE_THREADS := 14
 OPENROAD_TOP = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 OPENROAD_TOP_ROUTE = openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS)

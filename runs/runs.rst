@@ -371,8 +371,8 @@ not reach that check.
      - +0.036 after the tree (run top 23's tree)
      - 0 after the tree
      - not run
-     - 205 after five iterations; 0 at the end of the first route; overflow
-       left after 100 iterations once 2,090 diodes were in
+     - 205 after five iterations; 0 at the end of the first route; the antenna
+       repair's own route of 10,080 nets had not ended when the stage was stopped at 73 minutes
      - not run
      - as top 23, with 0.2 and 0.15 on met1 and met2 in the north strip
      - `top_09_north_routing <top_09_north_routing.rst>`__

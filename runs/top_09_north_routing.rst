@@ -188,10 +188,12 @@ the stage now repairs on placement parasitics and routes every net again
 after the repair. By mistake, that version and two earlier ones ran at the
 same time in one build folder for about half an hour, writing one log, until
 the two older ones were stopped; figures after the first route come from the
-newest alone. Its antenna round put 2,090 diodes on the guides (1,564 nets
-over the ratio), and the full route that follows did not remove the overflow
-in 100 iterations and began dropping clock nets' non-default rules. It was
-stopped after 73 minutes of the stage, with no routed-guide stage and no detailed
+newest alone. Its antenna round found 1,564 nets over the ratio, put in 900
+jumpers on 803 nets and then 2,090 diodes, and routed the 10,080 nets that
+they touched again in one incremental route, which began dropping clock nets'
+non-default rules to remove its overflow (GRT-0273) and had not ended when it
+was stopped after 73 minutes of the stage; the full route after the antenna
+round never started. There was no routed-guide stage and no detailed
 route. Whether the detailed router meets these margins in the north strip
 is what the next route has to show; run top 18's met1 shorts came at 0.1.
 

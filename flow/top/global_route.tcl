@@ -72,6 +72,11 @@ global_route -congestion_iterations 100 -verbose \
 # About 4,000 diodes went onto the long top wires, and one of them took the AXI read path
 # from -0.07 to -1.31 ns when it came after timing repair. Timing is repaired with the
 # diodes in place instead.
+# Diodes only, and the repair's own incremental route may end with overflow, since every net
+# is routed again below with extra iterations: in run top 24 the repair put in 900 jumpers and
+# 2,090 diodes, then routed the 10,080 nets that they touched in one incremental route, which
+# dropped clock nets' non-default rules one by one to remove its overflow and had not ended
+# after 50 minutes. Jumpers live only in the guides, and the full route below replaces them.
 # The designed clock nets are dont_touch against repair, which also stops a diode on them
 # (ODB-0373 on clock_trunk_north), so they are released for antenna repair alone.
 set designed_nets {}
@@ -79,7 +84,7 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} { lappend designed_nets [$net getName] }
 }
 unset_dont_touch [get_nets $designed_nets]
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 set_dont_touch [get_nets $designed_nets]
 check_placement -verbose
 

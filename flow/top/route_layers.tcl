@@ -20,18 +20,27 @@ proc set_top_routing_adjustments {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 
-    # The north strip runs from the highest macro edge to the core's top
+    # The north strip runs from the highest macro edge to the die's top
+    # The region stops just short of the grid's last column and row. When it reaches into them,
+    # the router also reduces the edges that lead out of the grid, whose capacity is 0, and the
+    # reduced capacity wraps to 65,532 or so (GRT-0113 and GRT-0114, 361 to 722 of them in runs
+    # top 22 to 24); a region past the die is refused (GRT-0066), and one that ends on the last
+    # column's grid line still gave one such edge. The router's gcell is 15 tracks of met2, and
+    # the last column and row take what is left over.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set bottom 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { set bottom [expr {max($bottom, [[$inst getBBox] yMax])}] }
     }
-    set core [$block getCoreArea]
-    set region [lmap value [list [$core xMin] $bottom [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+    set die [$block getDieArea]
+    set gcell [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
+    set right [expr {([$die dx] / $gcell - 1) * $gcell + [$die xMin] - 1}]
+    set top [expr {([$die dy] / $gcell - 1) * $gcell + [$die yMin] - 1}]
+    set region [lmap value [list [$die xMin] $bottom $right $top] { expr {$value / double($dbu)} }]
     foreach {layer adjustment} $::top_north_adjustments {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
     }
-    puts [format "route layers: %s, and in the north strip (%.2f %.2f %.2f %.2f) %s" \
+    puts [format "route layers: %s, and in the north strip (%.3f %.3f %.3f %.3f) %s" \
         $::top_layer_adjustments {*}$region $::top_north_adjustments]
 }
