@@ -376,3 +376,25 @@ not reach that check.
      - not run
      - as top 23, with 0.2 and 0.15 on met1 and met2 in the north strip
      - `top_09_north_routing <top_09_north_routing.rst>`__
+   * - top 25
+     - ``tfm``
+     - global route, stopped on its first route's overflow (GRT-0116)
+     - +0.036 after the tree (run top 23's databases, made again unchanged)
+     - 0 after the tree
+     - not run
+     - 210 after 50 iterations; 71 to 113 in probes with 0.1 to 0.15 in the
+       north strip
+     - 60,444 after the first iteration of a probe's detailed route (P1)
+     - as top 24, with the north strip's region kept off the grid's last
+       column and row, and diodes only on the guides
+     - `top_10_guides <top_10_guides.rst>`__
+   * - top 26
+     - ``tfm``
+     - clock tree; probes of global and detailed route
+     - -1.246 after detailed placement; +0.033 after the tree
+     - 0 after the tree
+     - not run
+     - 570 after 30 iterations (probe P4)
+     - 68,674 after the first iteration (probe P4)
+     - as top 23, with two sites clear beside the north strip's cells
+     - `top_10_guides <top_10_guides.rst>`__

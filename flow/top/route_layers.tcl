@@ -11,7 +11,11 @@
 # its 3.65 m of wire on met1. The north strip therefore gives up more of met1 and met2. The
 # 1.32:1 die's margins there (0.35 and 0.2), which that die's detailed route met in 14
 # iterations, left an overflow of 1,997 after five iterations and some after fifty (run top
-# 23); 0.2 and 0.15 left 205 after five and none at the end of the first route (run top 24).
+# 23); 0.2 and 0.15 left 205 after five and none at the end of the first route (run top 24),
+# while the region still reached the grid's last column and row (below). Kept off them, the
+# first route of the same tree ends at 210 (run top 25), and 71 even at 0.1 and 0.1; the
+# detailed router's first iteration leaves about 60,000 at 0.2 and 0.15 or at 0.35 and 0.2,
+# so the margins here are not what it turns on (runs/top_10_guides.rst).
 set ::top_layer_adjustments {met1 0.1 met2 0.1 met3 0.0 met4 0.0 met5 0.0}
 set ::top_north_adjustments {met1 0.2 met2 0.15}
 

@@ -1,0 +1,136 @@
+Runs top 25 and 26: the north strip's capacities and the detailed router
+========================================================================
+
+Run top 25 is the flow of ``69b6618`` on run top 23's tree (6 threads; its
+floorplan, placement and tree stages ran again on changed comments and gave
+the same databases, so make went on at the global route). Run top 26 is run
+top 23's flow with two sites clear on each side of the north strip's cells
+instead of one. The probes below (P1 to P4, G1 to G3, T1) ran the router
+outside the flow on those trees, from ``/var/cache`` scripts that are not part
+of the repository: a global route with the given margins, ``-allow_congestion``
+and 30 extra iterations, then the detailed router's first iteration with
+``-output_drc`` (P), a global route alone with 50 iterations as the stage's
+first route has (G), or the same as P with eight detailed-route iterations
+(T). None of them repairs, adds diodes or runs the routed-guide stage.
+
+Wrapped capacities at the grid's edge
+-------------------------------------
+
+Every global route of runs top 22 to 24, which gave the north strip its own
+margins through ``set_global_routing_region_adjustment``, logged GRT-0113 and
+GRT-0114 (361 to 722 of them a stage)::
+
+    [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65532
+    [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65526
+
+Routes of the region alone, one 20 um band at a time, put them on the gcells
+of the grid's last column (met1, about one a gcell row) and last row (met2,
+309, one a column): a region that ends inside the last column or row makes
+the router reduce edges of capacity 0 there, and the reduced value wraps to
+about 65,532. A region past the die is refused (GRT-0066). Since ``69b6618``
+``flow/top/route_layers.tcl`` stops the region one database unit short of the
+last column and row (the router's gcell is 15 met2 tracks, 6.9 um), and the
+warnings are gone. Which edges the wrapped values sat on, and whether the
+router used them, was not traced in the router's source.
+
+With the region kept off them, the stage's first route of run top 23's tree
+(run top 25) ended with overflow, where run top 24's had none::
+
+    met1            596008        144824           24.30%             1 /  0 / 20
+    met2            540249        162431           30.07%             0 /  3 / 34
+    met3            478139        115534           24.16%             2 /  1 / 99
+    Total          2032356        502834           24.74%             4 /  6 / 210
+    make: *** [flow/top.mk:134: build/tfm/8_global_route.odb] Error 1
+
+The same route with other margins in the north strip (G1 to G3, 0.1 on met1
+and met2 elsewhere) still overflows, even at 0.1, the margins of run top 18,
+which had routed its own tree with none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - north strip, met1 and met2
+     - overflow after 50 iterations
+   * - G1
+     - 0.15, 0.15
+     - 113
+   * - G2
+     - 0.15, 0.1
+     - 104
+   * - G3
+     - 0.1, 0.1
+     - 71
+
+The overflow sits in two places: gcells between x 1,170 and 1,500 um in the
+north strip, over the densest part of the register file (shorts between
+``u_register_file.element_q`` nets and the gates of its read multiplexers),
+and the gcell row that straddles the band's top edge (y 2,635.8 to
+2,642.7 um) between x 1,380 and 1,462 um, where ``frame_s1``, ``frame_s2`` and
+``frame_s1sq`` turn into the east column strip with 6 to 9 vertical tracks
+a gcell. The cell area of the north strip per 100 um of width after detailed
+placement is 0.40 to 0.51 of the strip between x 900 and 1,300 um and under
+0.02 west of x 400 and east of x 1,900.
+
+The detailed router's first iteration
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - tree
+     - margins met1 to met4, and in the north strip
+     - global-route overflow
+     - violations after iteration 0
+   * - run top 18
+     - run top 18's
+     - 0.1, 0.1, 0, 0
+     - 0 (stage)
+     - 186,486
+   * - P1
+     - run top 23's
+     - 0.1, 0.1, 0, 0; 0.2, 0.15
+     - 202
+     - 60,444
+   * - P2
+     - run top 23's
+     - 0.1, 0.1, 0, 0; 0.35, 0.2
+     - 2,902
+     - 63,957
+   * - P3
+     - run top 23's
+     - 0.35, 0.2, 0.1, 0.05; 0.5, 0.35
+     - 47,029
+     - stopped at 80% of the iteration with 84,889
+   * - P4
+     - run top 26's (two sites clear)
+     - 0.1, 0.1, 0, 0; 0.2, 0.15
+     - 570
+     - 68,674
+
+Run top 2 at 1.32:1, which routed, had 40,068 after its first iteration
+(runs/top_08_strip_height.rst). P1's iteration lists 22,862 violations in its report,
+20,051 of them (88%) in the north strip between x 600 and 1,600 um; its
+shorts are 22,187 on met1, 8,579 on met2 and 12,357 on met3, and 1.08 m of
+its 3.55 m of wire is on met1. Stricter margins in the north strip (P2)
+moved wire off met1 and shorts onto met3 and met4 without lowering the count;
+the lane's own margins everywhere (P3) left the global route far over
+capacity and the detailed router worse. Two sites clear beside the north
+strip's cells (run top 26) left global placement's database byte for byte
+that of run top 23, so the placer did not act on the padding by instance
+(the one site of ``bc80e1d`` acts in detailed placement only); in detailed
+placement it raised the global route's overflow and the detailed router's
+count (P4), so it was dropped.
+
+So the margins do not decide the detailed router's count on this placement;
+the pin and wire density of the register file's part of the north strip
+does. Run top 18's tree, without the channel above ``u_profile_xz0``, began
+three times higher.
+
+What was not run
+----------------
+
+No routed-guide stage or detailed route in the flow: the global-route stage of
+run top 25 stops on the overflow above. Probe T1 (P1 with eight iterations)
+is in the next section.
