@@ -131,6 +131,26 @@ three times higher.
 What was not run
 ----------------
 
+Does the detailed router get there?
+-----------------------------------
+
+Probe T1 is P1 with more iterations, at 14 threads::
+
+    iteration      0       1       2       3       4       5
+    violations  60,444  50,403  50,287  39,935  35,739  33,748
+    minutes        6.9     8.0     7.2    13.0    12.8    12.6
+
+It was stopped in iteration 6 to free the cores for the placements below.
+Run top 2, which routed at 1.32:1, began at 40,068; T1 takes off about a
+tenth an iteration from iteration 3 on. Kept at that pace (an extrapolation,
+not a run) it would hold about 2,400 after the flow's 30 iterations, with
+those iterations at 12 minutes each; so the north strip's placement is the
+thing to change before a full detailed route is started.
+
+What was not run
+----------------
+
 No routed-guide stage or detailed route in the flow: the global-route stage of
-run top 25 stops on the overflow above. Probe T1 (P1 with eight iterations)
-is in the next section.
+run top 25 stops on the overflow above. No probe repaired timing, added
+diodes or trimmed the tree on the guides, so the counts above are for the
+tree's netlist alone.

@@ -32,11 +32,16 @@ can't use there; with the margins of the 1.32:1 die the same tree overflows
 north strip's wires turn into the column strips, and the 1.32:1 die's margins
 in the north strip alone cut the overflow of a five-iteration route from
 10,454 to 2,891 for the same placement method (runs top 20 and 22), and to
-1,997 with the plain placement (run top 23). With 0.2 and 0.15 on met1 and
-met2 in the north strip the first global route of that placement ends with
-no overflow (run top 24), but the route after the guides' antenna round
-still overflowed, and no top of this floorplan has reached the detailed
-router at margins it can be expected to meet. So the
+1,997 with the plain placement (run top 23). Run top 24's first route with 0.2 and 0.15 on met1 and met2 in the north
+strip ended with no overflow, but its region reached the router's last gcell
+column and row, where the reduced capacities wrap to about 65,532. With the
+region kept off them (run top 25) the same placement keeps 71 to 210 over
+capacity at any north-strip margin from 0.1 to 0.2, and the global-route
+stage stops there. Probes of the detailed router on that placement leave about
+60,000 violations after the first iteration at either 0.2/0.15 or 0.35/0.2
+(run top 18's tree: 186,486), and 33,748 after the sixth, falling by about a
+tenth an iteration (runs/top_10_guides.rst): the register file's part of the
+north strip is too dense, whatever the margins. So the
 top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
 10. The RTL is frozen at `4d349de`.
 
@@ -60,8 +65,9 @@ lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Rows marked
 "top 11" come from the flow of `c8c84f5` (placement and global route only),
 rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
 from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
-runs/top_09_north_routing.rst names (top 24 with the global-route stage of
-this README's commit),
+runs/top_09_north_routing.rst names, top 24 with the global-route stage of
+`b04e264`, tops 25 and 26 and their probes with that of `69b6618` (and the
+changes that runs/top_10_guides.rst names),
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
 round left out, run outside the flow and not recorded in `runs/signoff.csv`,
@@ -98,7 +104,8 @@ netlists and extracted SPEFs.
 | nets across the north lanes | half the strips' met2 and met4 tracks | 340 of 1,174 tracks (686 of 1,304 on the 1.32:1 die) | top 11 and top 10, `make check-top` |
 | global-route overflow, 1.4:1 floorplan | none | 0 with the 350.88 um north strip at margins of 0.1 on met1 and met2 (1,671 on the 312.80 um strip, run top 11), which the detailed route can't meet | tops 15 to 18 |
 | detailed-route violations, 1.4:1 floorplan | none | **233,086** after the first iteration, not converging (top 17); **186,486** at density 0.45, rising in the second (top 18) | tops 17 and 18 |
-| global-route overflow with the north strip's own margins | none | **1,997** after five iterations at 0.35 and 0.2 on met1 and met2 (top 23); 0 at the end of the first route at 0.2 and 0.15, but **overflow** left after 100 iterations once the antenna round's 2,090 diodes were in (top 24); both with the channel above `u_profile_xz0` | tops 23 and 24 |
+| global-route overflow with the north strip's own margins | none | **1,997** after five iterations at 0.35 and 0.2 on met1 and met2 (top 23); 0 at the end of the first route at 0.2 and 0.15 with wrapped capacities at the grid's edge (top 24), **210** once the region is kept off them (top 25), **71** at 0.1 and 0.1; all with the channel above `u_profile_xz0` | tops 23 to 25 |
+| detailed-route violations, run top 23's tree | none | **60,444** after the first iteration at 0.2 and 0.15 in the north strip, **63,957** at 0.35 and 0.2, **33,748** after the sixth (probes outside the flow, stopped) | top 25 probes P1, P2, T1 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -129,12 +136,14 @@ four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` (run top 8) or above:
 
-- The top's detailed route on the 1.4:1 floorplan. The north strip over the
-  column is short of tracks at margins the detailed router can meet (runs top
-  18 to 24): about 1,000 nets cross each vertical line through it over the
-  column. The routed-guide stage's GRT-0228 stop is fixed (`4bbd488`); the
-  global-route stage's route after its antenna round (2,090 diodes) still
-  overflows with the north strip's margins.
+- The top's routing on the 1.4:1 floorplan. The north strip over the
+  column is short of tracks (runs top 18 to 25): about 1,000 nets cross each
+  vertical line through it over the column, the global-route stage stops on
+  71 to 210 over capacity, and the detailed router's count falls too slowly
+  on the register file's part of the strip. The routed-guide stage's GRT-0228
+  stop is fixed (`4bbd488`), and the antenna repair on the guides now puts in
+  diodes only and may leave overflow for the full route after it
+  (`69b6618`), but neither has run on a route without overflow.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
