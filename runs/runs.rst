@@ -398,3 +398,24 @@ not reach that check.
      - 68,674 after the first iteration (probe P4)
      - as top 23, with two sites clear beside the north strip's cells
      - `top_10_guides <top_10_guides.rst>`__
+   * - top 27
+     - ``tfm``
+     - clock tree; probes of global and detailed route
+     - -1.216 after detailed placement; -0.005 after the tree
+     - -0.005 after the tree
+     - +0.064 after the tree
+     - 85 after 50 iterations (P5); 44 at 0.1 and 0.1 in the north strip (G6)
+     - 49,331 after the first iteration (P5)
+     - as top 23, at a density of 0.40
+     - `top_10_guides <top_10_guides.rst>`__
+   * - top 28
+     - ``tfm``
+     - clock tree, stopped (groups still apart after 26 pad buffers)
+     - -1.207 after detailed placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - as top 23, every cell padded by one site on each side in global
+       placement
+     - `top_10_guides <top_10_guides.rst>`__

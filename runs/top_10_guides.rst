@@ -1,5 +1,5 @@
-Runs top 25 and 26: the north strip's capacities and the detailed router
-========================================================================
+Runs top 25 to 28: the north strip's capacities and the detailed router
+======================================================================
 
 Run top 25 is the flow of ``69b6618`` on run top 23's tree (6 threads; its
 floorplan, placement and tree stages ran again on changed comments and gave
@@ -146,6 +146,56 @@ tenth an iteration from iteration 3 on. Kept at that pace (an extrapolation,
 not a run) it would hold about 2,400 after the flow's 30 iterations, with
 those iterations at 12 minutes each; so the north strip's placement is the
 thing to change before a full detailed route is started.
+
+Runs top 27 and 28: spreading the north strip
+---------------------------------------------
+
+Run top 27 places at a density of 0.40 instead of 0.45 (run top 23's flow
+otherwise, 6 threads). The north strip's cells now cover 0.13 to 0.46 of
+its area per 100 um between x 300 and 1,900 um (0.01 to 0.51 at 0.45).
+Setup after detailed placement is -1.216 ns (TNS -40.928 ns) and after the
+tree -0.005 ns, on ``axi_araddr[2]`` to ``axi_rdata[26]_reg``; hold +0.064 ns.
+On its tree (probes P5, G6, G8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - north strip, met1 and met2
+     - global-route overflow
+     - detailed route
+   * - P5
+     - 0.2, 0.15
+     - 85 after 50 iterations
+     - 49,331 after the first iteration (60,444 at 0.45)
+   * - G6
+     - 0.1, 0.1
+     - 44 after 50 iterations
+     - not run
+   * - G8
+     - 0.2, 0.15 from the first gcell row wholly above the band
+     - 107 after 50 iterations
+     - not run
+
+What overflow is left no longer sits over the register file: in G6, 11 of
+its 13 listed gcells lie in the two gcell rows at the band's top edge (y
+2,635.8 to 2,649.6 um) at the east column strip's north end (x 1,366 to
+1,490 um), where ``frame_s1``, ``frame_s2``, ``frame_s1sq`` and
+``final_tile`` turn south into the strip, with 6 to 9 vertical tracks a
+gcell; the other two take ``frame_s1[12]`` over ``u_lane1``'s north-west
+corner, which has none. Starting the north strip's margins a gcell
+row higher (G8) did not help, and that change was not kept. Why the row has
+so few vertical tracks was not found.
+
+Run top 28 keeps the density at 0.45 and pads every cell by one site on each
+side in global placement (``-pad_left 1 -pad_right 1``). Setup after
+detailed placement was -1.207 ns; the tree stage stopped (``cts: groups
+still apart after 26 pad buffers``), so it was dropped.
+
+The flow places at 0.40 since this commit. Run top 27's stages are run again
+from the committed files, to show that they give the same tree, and its
+global-route stage follows; a probe of six detailed-route iterations on its
+tree (T2) was started with it.
 
 What was not run
 ----------------
