@@ -419,3 +419,14 @@ not reach that check.
      - as top 23, every cell padded by one site on each side in global
        placement
      - `top_10_guides <top_10_guides.rst>`__
+   * - top 29
+     - ``tfm``
+     - clock tree; probes of global and detailed route
+     - -0.868 after detailed placement; +0.024 after the tree
+     - 0 after the tree
+     - +0.052 after the tree
+     - 90 after 50 iterations (P6)
+     - 50,577 after the first iteration (P6; 49,331 without the blockage)
+     - as top 27, with the column strips' north mouths kept clear in global
+       placement
+     - `top_10_guides <top_10_guides.rst>`__

@@ -1,4 +1,4 @@
-Runs top 25 to 28: the north strip's capacities and the detailed router
+Runs top 25 to 29: the north strip's capacities and the detailed router
 ======================================================================
 
 Run top 25 is the flow of ``69b6618`` on run top 23's tree (6 threads; its
@@ -192,10 +192,36 @@ side in global placement (``-pad_left 1 -pad_right 1``). Setup after
 detailed placement was -1.207 ns; the tree stage stopped (``cts: groups
 still apart after 26 pad buffers``), so it was dropped.
 
-The flow places at 0.40 since this commit. Run top 27's stages are run again
-from the committed files, to show that they give the same tree, and its
-global-route stage follows; a probe of six detailed-route iterations on its
-tree (T2) was started with it.
+The flow places at 0.40 since ``f73d81e``. Probe T2 is T1 on run top 27's
+tree (0.2 and 0.15 in the north strip, 30 global-route iterations, then the
+detailed router at 8 threads)::
+
+    iteration      0       1       2       3       4
+    violations  50,093  33,223  32,817  19,601  14,397
+    (T1, 0.45)  60,444  50,403  50,287  39,935  35,739
+
+From iteration 3 on it takes off about a quarter an iteration, where T1 took
+off a tenth. Run top 27's stages were started again from the committed
+files, to show that they give the same tree, and stopped in global
+placement to free the cores for run top 29; that repetition was not made.
+
+Run top 29: the column strips' mouths
+-------------------------------------
+
+Run top 29 is run top 27 with a soft placement blockage two gcell rows tall
+(13.8 um) above each column strip's north end, so that global placement
+leaves the rows where the strips' nets turn south to the wires. Setup was
+-0.868 ns after detailed placement and +0.024 ns after the tree (hold
++0.052 ns). Its global route (P6, 0.2 and 0.15, 50 iterations) kept 90 over
+capacity, against 85 without the blockage, and the detailed router's first
+iteration left 50,577 (49,331); the gcells at the east mouth still
+had 8 or 9 vertical tracks, now in the row that straddles the band's top edge
+(y 2,635.8 to 2,642.7 um), while the blocked area above them held 44 tap
+cells and 17 others (10% of its area). So the cells were not
+what held those tracks down, and the blockage was not kept. The power grid
+there (met4 straps at 55.2 um, met2 pads of the rail vias under them, a met5
+strap just below the edge) is the grid of the rest of the strip; what else
+takes the tracks in that row was not found.
 
 What was not run
 ----------------
