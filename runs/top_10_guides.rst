@@ -141,11 +141,11 @@ Probe T1 is P1 with more iterations, at 14 threads::
     minutes        6.9     8.0     7.2    13.0    12.8    12.6
 
 It was stopped in iteration 6 to free the cores for the placements below.
-Run top 2, which routed at 1.32:1, began at 40,068; T1 takes off about a
-tenth an iteration from iteration 3 on. Kept at that pace (an extrapolation,
-not a run) it would hold about 2,400 after the flow's 30 iterations, with
-those iterations at 12 minutes each; so the north strip's placement is the
-thing to change before a full detailed route is started.
+Run top 2, which routed at 1.32:1, began at 40,068. T1's iterations 3 to 5
+took off 21%, 11% and 6% of what was left, a rate that fell with each
+iteration, so the north strip's placement was the thing to change before a
+full detailed route is started (an inference from six iterations, not a
+run to the end).
 
 Runs top 27 and 28: spreading the north strip
 ---------------------------------------------
@@ -196,12 +196,12 @@ The flow places at 0.40 since ``f73d81e``. Probe T2 is T1 on run top 27's
 tree (0.2 and 0.15 in the north strip, 30 global-route iterations, then the
 detailed router at 8 threads)::
 
-    iteration      0       1       2       3       4
-    violations  50,093  33,223  32,817  19,601  14,397
-    (T1, 0.45)  60,444  50,403  50,287  39,935  35,739
+    iteration      0       1       2       3       4       5
+    violations  50,093  33,223  32,817  19,601  14,397  11,338
+    (T1, 0.45)  60,444  50,403  50,287  39,935  35,739  33,748
 
-From iteration 3 on it takes off about a quarter an iteration, where T1 took
-off a tenth. Run top 27's stages were started again from the committed
+Its iterations 3 to 5 took off 40%, 27% and 21% of what was left, where
+T1's took off 21%, 11% and 6%. Run top 27's stages were started again from the committed
 files, to show that they give the same tree, and stopped in global
 placement to free the cores for run top 29; that repetition was not made.
 

@@ -10,9 +10,10 @@ source flow/top/north_region.tcl
 # the north strip routed globally but not in detail (233,086 violations after the first
 # iteration, 88% of them in the north strip). At 0.45 the strip's cells covered up to 0.51 of
 # its area per 100 um of width, the first global route kept 210 over capacity there and the
-# detailed router's first iteration left 60,444, falling a tenth an iteration (runs top 23 and
-# 25); at 0.40, 0.46, 85 and 49,331, with setup -0.005 ns after the tree (run top 27). At 0.35
-# the AXI read path crossed the strip through 21 buffers and missed by 4.5 ns (run top 19).
+# detailed router left 60,444 after its first iteration and 33,748 after its sixth (runs top 23
+# and 25); at 0.40, 0.46, 85, 49,331 and 11,338, with setup -0.005 ns after the tree (run top
+# 27). At 0.35 the AXI read path crossed the strip through 21 buffers and missed by 4.5 ns (run
+# top 19).
 set density 0.40
 
 open_stage 4_scan.odb
