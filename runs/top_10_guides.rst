@@ -196,12 +196,13 @@ The flow places at 0.40 since ``f73d81e``. Probe T2 is T1 on run top 27's
 tree (0.2 and 0.15 in the north strip, 30 global-route iterations, then the
 detailed router at 8 threads)::
 
-    iteration      0       1       2       3       4       5
-    violations  50,093  33,223  32,817  19,601  14,397  11,338
-    (T1, 0.45)  60,444  50,403  50,287  39,935  35,739  33,748
+    iteration      0       1       2       3       4       5       6
+    violations  50,093  33,223  32,817  19,601  14,397  11,338   9,867
+    (T1, 0.45)  60,444  50,403  50,287  39,935  35,739  33,748  (stopped)
 
-Its iterations 3 to 5 took off 40%, 27% and 21% of what was left, where
-T1's took off 21%, 11% and 6%. Run top 27's stages were started again from the committed
+Its iterations 3 to 6 took off 40%, 27%, 21% and 13% of what was left, where
+T1's iterations 3 to 5 took off 21%, 11% and 6%. T2 ended with iteration 6,
+as it was set to; whether it converges was not run. Run top 27's stages were started again from the committed
 files, to show that they give the same tree, and stopped in global
 placement to free the cores for run top 29; that repetition was not made.
 

@@ -45,7 +45,7 @@ the register file's part of the
 north strip is too dense, whatever the margins. Placed at a density of 0.40
 (run top 27, the flow since `f73d81e`) the first route keeps 85 over capacity,
 now at the east column strip's north end, and a detailed-route probe falls
-from 50,093 to 11,338 in six iterations (60,444 to 33,748 at 0.45). So the
+from 50,093 to 9,867 in seven iterations (60,444 to 33,748 in six at 0.45). So the
 top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
 10. The RTL is frozen at `4d349de`.
 
@@ -110,7 +110,7 @@ netlists and extracted SPEFs.
 | detailed-route violations, 1.4:1 floorplan | none | **233,086** after the first iteration, not converging (top 17); **186,486** at density 0.45, rising in the second (top 18) | tops 17 and 18 |
 | global-route overflow with the north strip's own margins | none | **1,997** after five iterations at 0.35 and 0.2 on met1 and met2 (top 23); 0 at the end of the first route at 0.2 and 0.15 with wrapped capacities at the grid's edge (top 24), **210** once the region is kept off them (top 25), **71** at 0.1 and 0.1; all with the channel above `u_profile_xz0` | tops 23 to 25 |
 | detailed-route violations, run top 23's tree | none | **60,444** after the first iteration at 0.2 and 0.15 in the north strip, **63,957** at 0.35 and 0.2, **33,748** after the sixth (probes outside the flow, stopped) | top 25 probes P1, P2, T1 |
-| the same at a density of 0.40 | none | global route **85** over capacity after 50 iterations (**44** at 0.1 and 0.1 in the north strip); **49,331** violations after the first detailed-route iteration, **11,338** after the sixth (probes outside the flow) | top 27 probes P5, G6, T2 |
+| the same at a density of 0.40 | none | global route **85** over capacity after 50 iterations (**44** at 0.1 and 0.1 in the north strip); **49,331** violations after the first detailed-route iteration, **9,867** after the seventh (probes outside the flow) | top 27 probes P5, G6, T2 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
