@@ -93,12 +93,18 @@ if {$corner eq "slow"} {
     detailed_placement
     global_route -end_incremental
 
+    # Timing repair keeps its changes in the router's own incremental state, without an
+    # incremental route of ours around it, and every net is routed again after it. Inside one,
+    # run top 30's first timing-repair move stopped with GRT-0304 on a buffer that the repair
+    # before it had put in (the net's guides did not reach the buffer's pin) and then GRT-0228
+    # (a horizontal edge's usage at 65,534, a count taken below zero); with -skip_buffering it
+    # stopped the same way. A full route costs about 25 s on the 1.4:1 die since its margins
+    # no longer leave overflow.
     puts "route hold: repair_timing on the final routes"
-    global_route -start_incremental
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
     detailed_placement
-    global_route -end_incremental
+    global_route -congestion_iterations 100 -verbose
 
     # Repair again the slews that timing repair leaves
     # Timing repair removes buffers as one of its moves, and on the 1.4:1 die it left a
