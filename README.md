@@ -21,33 +21,21 @@ antenna, slack, clocks and electrical failing, each listed in
 the same floorplan (run top 10) is described in runs/top_06_clock_trim.rst.
 
 The top's floorplan is the specified 1.4:1 with its control logic fenced into
-a full-width north strip. Since commit `fb61436` the die takes the height that
-the die-area goal allows (2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2) and the
-north strip is 350.88 um. Its detailed route does not converge: run top 18 left
-186,486 violations after the first iteration, 89% of them in the north strip
-and most of them met1 shorts. The global route had no overflow only because
-its margins of 0.1 on met1 and met2 promised tracks that the detailed router
-can't use there; with the margins of the 1.32:1 die the same tree overflows
-(runs/top_09_north_routing.rst). A channel above `u_profile_xz0`, where the
-north strip's wires turn into the column strips, and the 1.32:1 die's margins
-in the north strip alone cut the overflow of a five-iteration route from
-10,454 to 2,891 for the same placement method (runs top 20 and 22), and to
-1,997 with the plain placement (run top 23). Run top 24's first route with 0.2 and 0.15 on met1 and met2 in the north
-strip ended with no overflow, but its region reached the router's last gcell
-column and row, where the reduced capacities wrap to about 65,532. With the
-region kept off them (run top 25) the same placement keeps 71 to 210 over
-capacity at any north-strip margin from 0.1 to 0.2, and the global-route
-stage stops there. Probes of the detailed router on that placement leave about
-60,000 violations after the first iteration at either 0.2/0.15 or 0.35/0.2
-(run top 18's tree: 186,486), and 33,748 after the sixth, each iteration
-taking off less (21%, 11%, 6% in the last three; runs/top_10_guides.rst):
-the register file's part of the
-north strip is too dense, whatever the margins. Placed at a density of 0.40
-(run top 27, the flow since `f73d81e`) the first route keeps 85 over capacity,
-now at the east column strip's north end, and a detailed-route probe falls
-from 50,093 to 9,867 in seven iterations (60,444 to 33,748 in six at 0.45). So the
-top's sign-off figures below still come from the 1.32:1 die of runs top 8 and
-10. The RTL is frozen at `4d349de`.
+a full-width north strip: 2,133.48 x 2,997.44 um (1.405:1, 6.395 mm2) since
+commit `fb61436`, placed at a density of 0.40 since `f73d81e`. Runs top 18 to
+29 could not route it: the global route kept 42 to 210 gcells over capacity
+and the detailed router's count fell slowly (runs/top_09_north_routing.rst,
+runs/top_10_guides.rst). The overflow came from the router itself: the north
+strip's own margins were set through a region adjustment, and the router
+gives a region's first and last gcell rows and columns almost none of their
+met2 tracks, which put the overflow exactly where the north strip's wires
+turn into the column strips (runs/top_11_region_rows.rst). Since `04f2996`
+the margins (0.3 on met1, 0.2 on met2) hold for the whole die, and run top
+30, the flow of `8439ee8` built from a clean build folder, is the first
+1.4:1 top whose global-route and routed-guide stages end without overflow.
+Its detailed route is described in runs/top_11_region_rows.rst; the top's
+sign-off figures below still come from the 1.32:1 die of runs top 8 and 10.
+The RTL is frozen at `4d349de`.
 
 The late change, the invalid flag in bit 15 of a delay, is taken as an ECO
 ([doc/eco.rst](doc/eco.rst)): patches in `eco/` for the RTL, model, cases and
@@ -71,7 +59,7 @@ rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
 from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
 runs/top_09_north_routing.rst names, top 24 with the global-route stage of
 `b04e264`, tops 25 to 29 and their probes with that of `69b6618` (and the
-changes that runs/top_10_guides.rst names),
+changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`,
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
 round left out, run outside the flow and not recorded in `runs/signoff.csv`,
@@ -111,6 +99,8 @@ netlists and extracted SPEFs.
 | global-route overflow with the north strip's own margins | none | **1,997** after five iterations at 0.35 and 0.2 on met1 and met2 (top 23); 0 at the end of the first route at 0.2 and 0.15 with wrapped capacities at the grid's edge (top 24), **210** once the region is kept off them (top 25), **71** at 0.1 and 0.1; all with the channel above `u_profile_xz0` | tops 23 to 25 |
 | detailed-route violations, run top 23's tree | none | **60,444** after the first iteration at 0.2 and 0.15 in the north strip, **63,957** at 0.35 and 0.2, **33,748** after the sixth (probes outside the flow, stopped) | top 25 probes P1, P2, T1 |
 | the same at a density of 0.40 | none | global route **85** over capacity after 50 iterations (**44** at 0.1 and 0.1 in the north strip); **49,331** violations after the first detailed-route iteration, **9,867** after the seventh (probes outside the flow) | top 27 probes P5, G6, T2 |
+| global-route overflow, margins on the whole die | none | **0** after every route of the global-route stage and of the routed-guide stage (0.3 and 0.2 on met1 and met2); the region of runs top 25 to 29 left 42 on the same placement | top 30 |
+| detailed-route violations, margins on the whole die | none | see runs/top_11_region_rows.rst (60,822 after the first iteration) | top 30 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -141,15 +131,10 @@ four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` (run top 8) or above:
 
-- The top's routing on the 1.4:1 floorplan. The north strip over the
-  column is short of tracks (runs top 18 to 25): about 1,000 nets cross each
-  vertical line through it over the column, the global-route stage stops on
-  71 to 210 over capacity (85 at the density of 0.40 that the flow now
-  uses, at the east column strip's north end), and the detailed router's
-  count falls too slowly on the register file's part of the strip. The routed-guide stage's GRT-0228
-  stop is fixed (`4bbd488`), and the antenna repair on the guides now puts in
-  diodes only and may leave overflow for the full route after it
-  (`69b6618`), but neither has run on a route without overflow.
+- The top's detailed route on the 1.4:1 floorplan. The global route has no
+  overflow since `04f2996` (run top 30); the detailed router starts from
+  about 60,000 violations, most of them met1 and met3 shorts over the
+  register file's part of the north strip.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
