@@ -432,7 +432,7 @@ not reach that check.
      - `top_10_guides <top_10_guides.rst>`__
    * - top 30
      - ``tfm``
-     - detailed route (running when this row was written)
+     - detailed route, stopped in its tenth iteration
      - -1.216 after detailed placement; -0.005 after the tree; -0.578 after
        the global-route stage; -0.745 after the routed-guide stage
        (global-route estimates)
@@ -440,6 +440,7 @@ not reach that check.
      - +0.064 after the tree; +0.071 after the routed-guide stage
      - 0 after every route of both stages (margins 0.3 and 0.2 on the whole
        die); 42 with the north strip's region (probe on its placement)
-     - 60,822 after the first iteration
+     - 60,822 after the first iteration, 19,128 after the ninth (9% an
+       iteration)
      - the flow of ``8439ee8`` from a clean build folder, lane rebuilt with it
      - `top_11_region_rows <top_11_region_rows.rst>`__

@@ -118,13 +118,99 @@ reset synchronizer's fan-out (``u_core_reset_sync.second_q_reg`` to
 ``u_distributor.credit_return_q[0]_reg``, -0.701 ns, 21 buffers); TNS
 -14.57 ns.
 
-The detailed router's first iteration left 60,822 violations (5.4 minutes at
-14 threads), 23,044 of them met1 shorts and 12,792 met3 shorts, much as
-probe P1 (60,444) and more than P5 (49,331), so the whole-die margins did not
-lower the north strip's count.
+The detailed router (14 threads) went on as follows; it was stopped in its
+tenth iteration, since its rate had fallen to 9% an iteration and each
+iteration took longer, so that 30 iterations and the stage's antenna rounds
+would not have ended in time to be judged::
+
+    iteration      0       1       2       3       4       5       6       7       8
+    violations  60,822  48,470  47,507  34,400  28,298  25,296  22,979  21,137  19,128
+    minutes        5.4     5.2     5.5     8.9     7.7     7.0    10.1     8.1    14.5
+
+The first iteration's violations were 23,044 met1 shorts and 12,792 met3
+shorts among others, much as probe P1 (60,444) and more than P5 (49,331). Probe
+T2 of run top 27 (the tree's netlist alone, the region's margins) had fallen
+to 9,867 by iteration 6, where this run stood at 22,979.
+
+Two probes at 7 threads split the difference (two iterations each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - database, margins
+     - iteration 0
+     - iteration 1
+   * - dr_a
+     - run top 30's ``8_hold.odb`` with its 5,923 diodes taken out; 0.3, 0.2
+     - 58,812
+     - 45,328
+   * - dr_c
+     - run top 30's tree (``7_cts.odb``); 0.3, 0.2
+     - 54,428
+     - 41,805
+   * - T2 (run top 27)
+     - the same tree; the region's 0.2 and 0.15, 0.1 and 0.1 elsewhere
+     - 50,093
+     - 33,223
+
+So the diodes cost little (58,812 against 60,822), the repairs and the
+routed-guide stage's changes about 8% (58,812 against 54,428), and the
+margins of 0.3 and 0.2 more than that: on the same tree the first iteration
+was 9% higher than T2's and the second 26% higher. Other margins on run top 30's ``8_hold.odb`` (the full netlist with its
+diodes), 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - met1, met2 (none above)
+     - global-route overflow after 50 iterations
+     - detailed route, iteration 0
+   * - dr_e2
+     - 0.1, 0.1
+     - 0
+     - 90,749
+   * - dr_e1
+     - 0.2, 0.15
+     - 0
+     - 72,405
+   * - run top 30
+     - 0.3, 0.2
+     - 0
+     - 60,822 (14 threads)
+   * - glob_F2
+     - 0.35, 0.25
+     - 76
+     - not run
+   * - glob_F1
+     - 0.4, 0.2
+     - 88
+     - not run
+
+Lower met1 margins put more wire on met1 over the register file and raise
+the count, and higher ones no longer route globally, so on this placement
+the margins of ``04f2996`` are the best of those tried and are kept. What
+T2's region did better than dr_c on the same tree is not known: its margins
+differed in the north strip's bottom row and outside the strip, and it ran
+at 8 threads, not 7. In dr_c's report 95% of
+the violations lie in the north strip, 86% of them between x 300 and 1,500 um,
+over the register file and the element table; the rest of the die routes.
+
+What is next
+------------
+
+The rest of the die routes; the north strip's part over the register file and
+the element table does not converge at a usable rate with any margin that
+routes globally. The through traffic of the strip (about 1,000 nets across
+each vertical line over the column) and the register file's pins share met1
+to met3 there, so the next change is to the strip's placement or to the nets
+that cross it, judged by the detailed router's first iterations and rate, not
+by the global route alone. Two sites of padding (run top 26) made it worse.
 
 What was not run
 ----------------
 
-No detailed-route probe was run with the new margins; the flow's own stages
-are the test. The lane rebuilt in this run was not judged by ``signoff run``.
+No full detailed route, no antenna round after it, no final stage, no
+sign-off of the top. The probes ran outside the flow and are not repeated by
+``make``.

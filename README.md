@@ -33,8 +33,12 @@ turn into the column strips (runs/top_11_region_rows.rst). Since `04f2996`
 the margins (0.3 on met1, 0.2 on met2) hold for the whole die, and run top
 30, the flow of `8439ee8` built from a clean build folder, is the first
 1.4:1 top whose global-route and routed-guide stages end without overflow.
-Its detailed route is described in runs/top_11_region_rows.rst; the top's
-sign-off figures below still come from the 1.32:1 die of runs top 8 and 10.
+Its detailed route fell from 60,822 violations to 19,128 in nine
+iterations, 95% of them in the north strip over the register file and the
+element table, at a rate too low to finish, and was stopped; margins that
+put more wire on met1 start higher, and higher ones overflow the global
+route (runs/top_11_region_rows.rst). The top's sign-off figures below still
+come from the 1.32:1 die of runs top 8 and 10.
 The RTL is frozen at `4d349de`.
 
 The late change, the invalid flag in bit 15 of a delay, is taken as an ECO
@@ -100,7 +104,7 @@ netlists and extracted SPEFs.
 | detailed-route violations, run top 23's tree | none | **60,444** after the first iteration at 0.2 and 0.15 in the north strip, **63,957** at 0.35 and 0.2, **33,748** after the sixth (probes outside the flow, stopped) | top 25 probes P1, P2, T1 |
 | the same at a density of 0.40 | none | global route **85** over capacity after 50 iterations (**44** at 0.1 and 0.1 in the north strip); **49,331** violations after the first detailed-route iteration, **9,867** after the seventh (probes outside the flow) | top 27 probes P5, G6, T2 |
 | global-route overflow, margins on the whole die | none | **0** after every route of the global-route stage and of the routed-guide stage (0.3 and 0.2 on met1 and met2); the region of runs top 25 to 29 left 42 on the same placement | top 30 |
-| detailed-route violations, margins on the whole die | none | see runs/top_11_region_rows.rst (60,822 after the first iteration) | top 30 |
+| detailed-route violations, margins on the whole die | none | **60,822** after the first iteration, **19,128** after the ninth, falling 9% an iteration when stopped; 95% in the north strip (probe dr_c) | top 30 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -134,7 +138,13 @@ Open, each with its figure in `signoff/pending` (run top 8) or above:
 - The top's detailed route on the 1.4:1 floorplan. The global route has no
   overflow since `04f2996` (run top 30); the detailed router starts from
   about 60,000 violations, most of them met1 and met3 shorts over the
-  register file's part of the north strip.
+  register file's part of the north strip, and falls too slowly (19,128
+  after nine iterations). The north strip's placement or the nets that cross
+  it have to change next.
+- Setup on the routed guides of run top 30: -0.745 ns (global-route
+  estimate) on the AXI read path, whose read multiplexer spans x 570 to
+  1,370 um of the north strip while `axi_rdata` leaves at x 1,760 um, and on
+  the core reset synchronizer's fan-out.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
