@@ -430,6 +430,17 @@ not reach that check.
      - as top 27, with the column strips' north mouths kept clear in global
        placement
      - `top_10_guides <top_10_guides.rst>`__
+   * - lane 10
+     - ``tfm_lane``
+     - rebuilt from the committed flow of ``fbe668d`` on a new machine,
+       routed, ``signoff run --record``: SIGNOFF PASS (28 passed)
+     - +0.014 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - die 677,710 um2; every recorded figure equal to lane 9's
+     - `top_11_region_rows <top_11_region_rows.rst>`__
    * - top 30
      - ``tfm``
      - detailed route, stopped in its tenth iteration

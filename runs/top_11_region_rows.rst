@@ -3,7 +3,8 @@ Run top 30: the north strip's region and its bottom gcell row
 
 Run top 30 is the flow of ``fbe668d`` built again on a new machine from the
 committed files: the lane from synthesis to its views (the build that the top
-reads; it was not judged by ``signoff run`` in this run) and the top to its
+reads; ``signoff run signoff/tfm_lane.toml --record`` then gave SIGNOFF PASS
+on it with every recorded figure equal to lane 9's, run lane 10) and the top to its
 tree, at 6 threads. Its figures equal run top 27's: setup after detailed
 placement -1.216 ns (TNS -40.928 ns), after the tree -0.005 ns, hold
 +0.064 ns. The probes below ran on its databases from scripts under

@@ -99,12 +99,14 @@ if {$corner eq "slow"} {
     # before it had put in (the net's guides did not reach the buffer's pin) and then GRT-0228
     # (a horizontal edge's usage at 65,534, a count taken below zero); with -skip_buffering it
     # stopped the same way. A full route costs about 25 s on the 1.4:1 die since its margins
-    # no longer leave overflow.
+    # no longer leave overflow. The route names its report: without one, run top 30's wrote
+    # it to a file named by a stray byte in the checkout.
     puts "route hold: repair_timing on the final routes"
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
     detailed_placement
-    global_route -congestion_iterations 100 -verbose
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $reports_dir/${stage}_congestion_timing.rpt
 
     # Repair again the slews that timing repair leaves
     # Timing repair removes buffers as one of its moves, and on the 1.4:1 die it left a

@@ -14,7 +14,9 @@ tile SRAMs.
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
 6, rebuilt unchanged from a clean checkout as lanes 7 and 8, and judged again
-with the die-area goal in its limits as lane 9). The top's last
+with the die-area goal in its limits as lane 9, and rebuilt on a new machine
+from the flow of `fbe668d` and signed off again with equal figures as lane
+10). The top's last
 full build (run top 8, picture `runs/tfm_routed.png`) gave SIGNOFF FAIL with
 antenna, slack, clocks and electrical failing, each listed in
 `signoff/pending` (runs/top_05_rebuild.rst), and a probe of the later flow on
