@@ -12,6 +12,11 @@ placement -1.216 ns (TNS -40.928 ns), after the tree -0.005 ns, hold
 ``-allow_congestion`` and the margins given, on 6 threads (3 for the capacity
 probes), without repair or diodes.
 
+``runs/tfm_placed_top30.png`` is run top 30's placed top, written by
+``make build/tfm/reports/placed.png`` (``flow/top/image.tcl``) and scaled to
+400 pixels wide with 32 colours by ImageMagick's ``convert``. The north
+strip's cells lie between x 300 and 1,950 um, densest over the column.
+
 Where the overflow came from
 ----------------------------
 
