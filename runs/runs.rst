@@ -455,3 +455,15 @@ not reach that check.
        iteration)
      - the flow of ``8439ee8`` from a clean build folder, lane rebuilt with it
      - `top_11_region_rows <top_11_region_rows.rst>`__
+   * - top 31
+     - ``tfm``
+     - detailed route, stopped after its second iteration
+     - -0.819 after detailed placement; +0.044 after the tree; -0.975 after
+       the global-route stage; -0.986 after the routed-guide stage
+       (global-route estimates)
+     - -54.094 after detailed placement; -9.025 after the global-route stage
+     - +0.052 after the tree; +0.169 after the routed-guide stage
+     - 0 after every route of both stages
+     - 62,029 after the first iteration, 50,162 after the second
+     - as top 30, with the ``axi_*`` pins over the profile column (not kept)
+     - `top_11_region_rows <top_11_region_rows.rst>`__

@@ -203,6 +203,25 @@ at 8 threads, not 7. In dr_c's report 95% of
 the violations lie in the north strip, 86% of them between x 300 and 1,500 um,
 over the register file and the element table; the rest of the die routes.
 
+Run top 31: the AXI port over the column
+----------------------------------------
+
+Run top 31 is run top 30's flow in a build clone with one change that was not
+kept: ``flow/top/pins.tcl`` held the 108 ``axi_*`` pins to the north edge over
+the profile column (x 826.62 to 1,306.40 um), the middle of the register
+file, where run top 30's ``axi_rdata`` pins and registers had gone to
+x 1,760 um. Setup after detailed placement was -0.819 ns (TNS -54.094 ns;
+run top 30 -1.216 ns), after the tree +0.044 ns (hold +0.052 ns), but
+-0.975 ns after the global-route stage and -0.986 ns after the routed-guide
+stage (run top 30: -0.578 and -0.745 ns), still on the AXI read path
+(``axi_araddr[3]`` to ``axi_rdata[24]_reg``, 17 wire buffers), whose read
+multiplexer itself spans the register file. Both stages routed without
+overflow. The detailed router's first iteration left 62,029 violations
+(run top 30: 60,822) and its second 50,162 (48,470), and the run was then
+stopped. So moving the port does not cure the read path, whose length is the
+register file's width in the strip, and does not change the detailed
+router's count; it was not kept.
+
 What is next
 ------------
 
