@@ -65,7 +65,8 @@ rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
 from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
 runs/top_09_north_routing.rst names, top 24 with the global-route stage of
 `b04e264`, tops 25 to 29 and their probes with that of `69b6618` (and the
-changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`,
+changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`
+(top 31 with the change that its record names), lane 10 from that of `fbe668d`,
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
 round left out, run outside the flow and not recorded in `runs/signoff.csv`,
@@ -146,7 +147,9 @@ Open, each with its figure in `signoff/pending` (run top 8) or above:
 - Setup on the routed guides of run top 30: -0.745 ns (global-route
   estimate) on the AXI read path, whose read multiplexer spans x 570 to
   1,370 um of the north strip while `axi_rdata` leaves at x 1,760 um, and on
-  the core reset synchronizer's fan-out.
+  the core reset synchronizer's fan-out. Holding the AXI pins over the
+  column (run top 31, not kept) helped the tree (+0.044 ns) but not the
+  routed guides (-0.986 ns), since the multiplexer itself spans the strip.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
