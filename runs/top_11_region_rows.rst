@@ -1,11 +1,12 @@
-Run top 30: the north strip's region and its bottom gcell row
-=============================================================
+Runs top 30 and 31: the north strip's region and its bottom gcell row
+======================================================================
 
 Run top 30 is the flow of ``fbe668d`` built again on a new machine from the
 committed files: the lane from synthesis to its views (the build that the top
 reads; ``signoff run signoff/tfm_lane.toml --record`` then gave SIGNOFF PASS
 on it with every recorded figure equal to lane 9's, run lane 10) and the top to its
-tree, at 6 threads. Its figures equal run top 27's: setup after detailed
+tree, at 6 threads; its later stages ran with the changes described below
+(``04f2996`` and ``8439ee8``). Up to the tree its figures equal run top 27's: setup after detailed
 placement -1.216 ns (TNS -40.928 ns), after the tree -0.005 ns, hold
 +0.064 ns. The probes below ran on its databases from scripts under
 ``/var/cache`` that are not part of the repository: global routes with
