@@ -467,3 +467,69 @@ not reach that check.
      - 62,029 after the first iteration, 50,162 after the second
      - as top 30, with the ``axi_*`` pins over the profile column (not kept)
      - `top_11_region_rows <top_11_region_rows.rst>`__
+   * - top 32
+     - ``tfm``
+     - global placement, stopped (GPL-0305)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - as top 30, with a fenced column for each bit of the element table
+       (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 33
+     - ``tfm``
+     - detailed placement; global-route probe, stopped
+     - -1.244 after detailed placement
+     - -42.751 after detailed placement
+     - not run
+     - overflow left after 27 extra iterations
+     - not run
+     - as top 30, with each bit's cells scaled into a column of its own
+       after global placement (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 34
+     - ``tfm``
+     - detailed placement; global-route probe, stopped
+     - -4.406 after detailed placement
+     - -98.792 after detailed placement
+     - not run
+     - overflow left after 18 extra iterations
+     - not run
+     - as top 30, with a fenced band for each bit over the whole north
+       region (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 35
+     - ``tfm``
+     - detailed placement; global-route probe
+     - -0.840 after detailed placement
+     - -1.967 after detailed placement
+     - not run
+     - 5,523 after three iterations (top 30's placement: 147)
+     - not run
+     - as top 34, with the bands at the top of the strip and the north
+       region beneath them (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 36
+     - ``tfm``
+     - detailed placement; global-route probe
+     - -0.960 after detailed placement
+     - -44.506 after detailed placement
+     - not run
+     - 7,296 after three iterations
+     - not run
+     - as top 30, without the north region (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 37
+     - ``tfm``
+     - detailed placement; probes of global and detailed route
+     - -0.990 after detailed placement
+     - -12.144 after detailed placement
+     - not run
+     - 395 after three iterations, 0 after 15 extra
+     - 53,995 after the first iteration, 44,632 after the second (top 30's
+       placement: 53,507 and 42,308)
+     - as top 30, with the column above ``u_profile_xz0`` added to the north
+       region (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
