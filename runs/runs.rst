@@ -533,3 +533,25 @@ not reach that check.
      - as top 30, with the column above ``u_profile_xz0`` added to the north
        region (not kept)
      - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 38
+     - ``tfm``
+     - detailed placement; global-route probe
+     - -1.096 after detailed placement
+     - -2.617 after detailed placement
+     - not run
+     - 131,430 after three iterations
+     - not run
+     - as top 30, with the element table's bit slices fenced beside the
+       upper lanes in the column strips (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 39
+     - ``tfm``
+     - detailed placement; probes of global and detailed route
+     - -1.213 after detailed placement
+     - -41.129 after detailed placement
+     - not run
+     - 0 after 9 extra iterations of the probe
+     - 54,456 after the first iteration, 40,490 after the second
+     - as top 30, with every north member padded in detailed placement
+       (kept)
+     - `top_12_element_table <top_12_element_table.rst>`__

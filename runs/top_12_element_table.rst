@@ -1,4 +1,4 @@
-Runs top 32 to 37: the element table's wiring in the north strip
+Runs top 32 to 39: the element table's wiring in the north strip
 ================================================================
 
 Run top 30's placement routes globally but not in detail: 95% of the
@@ -6,7 +6,7 @@ detailed router's violations lie in the north strip between x 300 and
 1,500 um, over the register file and the element table
 (runs/top_11_region_rows.rst). Runs top 32 to 37 looked for the cause in the
 wiring that the strip has to carry, and tried five other arrangements of the
-strip's cells. Each started from run top 30's ``4_scan.odb`` in a build
+strip's cells and one outside it. Each started from run top 30's ``4_scan.odb`` in a build
 clone, with the flow of ``739b369`` and the change named below, at the
 flow's 6 threads for placement. The global and detailed routes are probes
 outside the flow (scripts under ``/var/cache``, not in the repository) with
@@ -103,6 +103,16 @@ What was tried
   15 extra iterations, but the detailed router's first two iterations left
   53,995 and 44,632 violations, against 53,507 and 42,308 on run top 30's
   placement.
+* Run top 38: the table's bit slices beside the upper lanes, bits 16 to 31 in
+  the west column strip and bits 0 to 15 in the east one (fenced, with the
+  upper lanes' column stages, 29% and 27% of the strips' area), the rest of
+  the north members in the north region, the blockages lifted during
+  placement and the 3,161 cells that entered the profile channels moved to
+  their edges afterwards. Setup after detailed placement -1.096 ns (TNS
+  -2.617 ns), but the global route's wire rose by 46%, and three iterations
+  left 131,430 over capacity, nearly all of it in the column strips and over
+  the lanes, where the table's wires to the north strip and to the other
+  strip have to pass.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +141,31 @@ What was tried
      - -0.990 (TNS -12.144)
      - 395 (245); 0 after 15 extra
      - 53,995 and 44,632 (14 threads)
+   * - top 38
+     - -1.096 (TNS -2.617)
+     - 131,430 (17 in the north strip)
+     - not run
+   * - top 39
+     - -1.213 (TNS -41.129)
+     - not run
+     - 54,456 and 40,490 (14 threads)
+
+Padding the registers too
+-------------------------
+
+The flow keeps one site clear on each side of the north members in detailed
+placement, but the list of names that it gave ``get_cells`` matched none of
+the 2,656 members whose names hold brackets, among them all 2,048
+element-table registers, so only the gates were padded (1,001 STA-0349
+warnings in each placement log, the rest unprinted). Run top 39 is run top
+30's global placement placed again in detail with ``pad_north_members``
+looking each member up by its exact name, which ``flow/top/north_region.tcl``
+now does. No warning is left, setup after detailed placement is -1.213 ns
+(TNS -41.129 ns; run top 30 -1.216 ns), and the detailed router's first two
+iterations left 54,456 and 40,490 violations at 14 threads, against 53,507
+and 42,308 at 7 threads, so padding the registers does not change the
+picture either. The fix is kept, since the flow now pads what it says it
+pads.
 
 What it means
 -------------
@@ -139,17 +174,18 @@ The north strip is 351 um tall, the most that the 1.4:1 aspect and the
 6.4 mm2 goal allow at the die's width, and on run top 30's placement the
 table asks about as many east-west tracks of it as it has. Rearranging the
 table moved the demand between the two directions or lowered it by a fifth,
-and the one arrangement that routed globally left the detailed router's
-count where it was. So the next change is to the table's wiring or its place, and either changes the
-plan: the element data could be read without a 64-to-1 multiplexer (the
-table cannot be written during a frame, and the distributor walks the words
-in order), or the table's bit slices could sit at the north ends of the
-column strips, whose north-south tracks are about 30% used
-(``make check-top``, run top 11). Neither was built.
+the one arrangement that routed globally left the detailed router's count
+where it was, and moving the table out of the strip sent its wires across
+the column strips instead. So the next change is to the table's wiring, and
+it changes the plan: the element data could be read without a 64-to-1
+multiplexer, since the table cannot be written during a frame and the
+distributor walks the words in order. It was not built.
 
 What was not run
 ----------------
 
 No tree, repair, antenna round or full detailed route on any of these
-placements; the detailed route was probed on run top 37 only. The probes'
+placements; the detailed route was probed on run top 37 only, and run top
+38's moved cells were not checked for timing or legality before detailed
+placement. The probes'
 scripts are not in the repository, and ``make`` does not repeat them.

@@ -167,11 +167,14 @@ proc remove_north_region {region} {
 # Keep sites clear beside the members
 # The register file's flops and read multiplexers are dense in pins and local nets, and on
 # the 1.4:1 die 88% of the first detailed-route iteration's violations lay in the north
-# strip, most over the register file.
+# strip, most over the register file. Each member is looked up by its exact name: given as a
+# list of names, get_cells matched none of the 2,656 members whose names hold brackets
+# (STA-0349), the element table's registers among them, so up to run top 38 only the
+# others were padded.
 proc pad_north_members {sites} {
-    set names {}
-    foreach inst [north_members [ord::get_db_block]] { lappend names [$inst getName] }
-    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
-    puts "north region: $sites sites clear on each side of [llength $names] cells"
+    set cells {}
+    foreach inst [north_members [ord::get_db_block]] { lappend cells [sta::find_instance [$inst getName]] }
+    set_placement_padding -instances $cells -left $sites -right $sites
+    puts "north region: $sites sites clear on each side of [llength $cells] cells"
 }
 
