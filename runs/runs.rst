@@ -555,3 +555,25 @@ not reach that check.
      - as top 30, with every north member padded in detailed placement
        (kept)
      - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 40
+     - ``tfm``
+     - detailed placement; probes of global and detailed route
+     - -1.225 after detailed placement
+     - -5.063 after detailed placement
+     - not run
+     - 0 after 5 extra iterations of the probe
+     - 21,786 after the first iteration, 10,628 after the second
+     - as top 30, with the table's AXI read taken out of the RTL, a
+       measurement that breaks the function (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 41
+     - ``tfm``
+     - detailed placement; probes of global and detailed route
+     - -2.251 after detailed placement
+     - -64.923 after detailed placement
+     - not run
+     - 0 after 6 extra iterations of the probe
+     - 16,366 after the first iteration, 7,130 after the second
+     - as top 30, with the element-data multiplexer taken out of the RTL, a
+       measurement that breaks the function (not kept)
+     - `top_12_element_table <top_12_element_table.rst>`__

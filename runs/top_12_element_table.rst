@@ -1,4 +1,4 @@
-Runs top 32 to 39: the element table's wiring in the north strip
+Runs top 32 to 41: the element table's wiring in the north strip
 ================================================================
 
 Run top 30's placement routes globally but not in detail: 95% of the
@@ -167,6 +167,46 @@ and 42,308 at 7 threads, so padding the registers does not change the
 picture either. The fix is kept, since the flow now pads what it says it
 pads.
 
+What one read port costs
+------------------------
+
+Runs top 40 and 41 measure the table's two read ports by taking one away.
+Each changed one line of ``rtl/tfm_register_file.sv`` in a build clone and
+ran the top from synthesis to detailed placement with the flow of
+``739b369``, then the same probe: run top 40 reads 0 for the table's AXI
+words instead of ``element_q[read_word[5:0]]``, run top 41 gives the
+distributor ``element_q[0]`` for every element. Both break the block's
+function and serve only as measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells after synthesis
+     - setup after detailed placement (ns)
+     - global-route demand (gcell edges)
+     - detailed route, iterations 0 and 1 (7 threads)
+   * - top 30 (both ports)
+     - 19,684
+     - -1.216 (TNS -40.928)
+     - 500,099
+     - 53,507 and 42,308
+   * - top 40 (no AXI read of the table)
+     - 17,440
+     - -1.225 (TNS -5.063)
+     - 387,650
+     - 21,786 and 10,628
+   * - top 41 (no element-data multiplexer)
+     - 16,558
+     - -2.251 (TNS -64.923)
+     - 350,256
+     - 16,366 and 7,130
+
+Either port alone leaves the detailed router a quarter or less of the
+violations after its second iteration, 8,897 and 5,277 of them in the north
+strip (15,929 of the 16,883 listed for run top 30). So a table with one
+64-to-1 multiplexer fits the strip far better than any placement of two.
+
 What it means
 -------------
 
@@ -176,16 +216,19 @@ table asks about as many east-west tracks of it as it has. Rearranging the
 table moved the demand between the two directions or lowered it by a fifth,
 the one arrangement that routed globally left the detailed router's count
 where it was, and moving the table out of the strip sent its wires across
-the column strips instead. So the next change is to the table's wiring, and
-it changes the plan: the element data could be read without a 64-to-1
-multiplexer, since the table cannot be written during a frame and the
-distributor walks the words in order. It was not built.
+the column strips instead. Dropping one read multiplexer cut the detailed
+router's count by three quarters. So the next change is to the table's read
+path, and it changes the plan: one multiplexer that serves both readers, for
+example the AXI read taking the element-data port for the AXI cycle in which
+the read is taken while the distributor waits, or element data read without
+a multiplexer, since the table cannot be written during a frame and the
+distributor walks the words in order. Neither was built or reviewed.
 
 What was not run
 ----------------
 
 No tree, repair, antenna round or full detailed route on any of these
-placements; the detailed route was probed on run top 37 only, and run top
-38's moved cells were not checked for timing or legality before detailed
-placement. The probes'
-scripts are not in the repository, and ``make`` does not repeat them.
+placements; the detailed route was probed on runs top 37, 39, 40 and 41
+only, and run top 38's moved cells were not checked for timing or legality
+before detailed placement. The probes' scripts are not in the repository,
+and ``make`` does not repeat them.

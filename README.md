@@ -43,7 +43,10 @@ route (runs/top_11_region_rows.rst). The cause is the wiring of the element
 table in the 351 um strip: its east-west demand reaches 4 to 5 tracks per um,
 about as much as met1, met3 and met5 offer there and three times the lane's
 peak, and neither six other arrangements of the table's cells nor padding
-its registers (runs top 32 to 39) lowered the detailed router's count (runs/top_12_element_table.rst).
+its registers (runs top 32 to 39) lowered the detailed router's count. With
+one of the table's two 64-to-1 read multiplexers taken out of the RTL, as a
+measurement only, the count after the second iteration fell from 42,308 to
+10,628 or 7,130 (runs top 40 and 41, runs/top_12_element_table.rst).
 The top's sign-off figures below still come from the 1.32:1 die of runs top
 8 and 10.
 The RTL is frozen at `4d349de`.
@@ -71,7 +74,7 @@ from that of `4bbd488`, tops 19 to 23 from `4bbd488` with the changes that
 runs/top_09_north_routing.rst names, top 24 with the global-route stage of
 `b04e264`, tops 25 to 29 and their probes with that of `69b6618` (and the
 changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`
-(top 31 with the change that its record names), tops 32 to 39 from that of
+(top 31 with the change that its record names), tops 32 to 41 from that of
 `739b369` with the changes that runs/top_12_element_table.rst names, lane 10
 from that of `fbe668d`,
 and lane ECO 1 from the flow and patches of this README's commit.
@@ -116,6 +119,7 @@ netlists and extracted SPEFs.
 | global-route overflow, margins on the whole die | none | **0** after every route of the global-route stage and of the routed-guide stage (0.3 and 0.2 on met1 and met2); the region of runs top 25 to 29 left 42 on the same placement | top 30 |
 | detailed-route violations, margins on the whole die | none | **60,822** after the first iteration, **19,128** after the ninth, falling 9% an iteration when stopped; 95% in the north strip (probe dr_c) | top 30 |
 | detailed-route violations, other arrangements of the north strip | none | **53,995** and **44,632** after the first two iterations with the column above `u_profile_xz0` in the north region (run top 30's placement: **53,507** and **42,308**, probes on detailed placement); bands and columns for the element table's bits overflow the global route (**5,523** after three iterations against **147**) | tops 32 to 38 |
+| the same with one of the element table's two read multiplexers taken out (measurement only) | none | **21,786** and **10,628** without the AXI read of the table, **16,366** and **7,130** without the element-data multiplexer, after the first two iterations | tops 40 and 41 |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -152,10 +156,12 @@ Open, each with its figure in `signoff/pending` (run top 8) or above:
   register file's part of the north strip, and falls too slowly (19,128
   after nine iterations). The element table's two read ports ask about as
   many east-west tracks as the strip has, and rearranging its cells (runs
-  top 32 to 38) did not help, also not beside the upper lanes in the column
-  strips, so the table's wiring has to change, for example by reading the
-  element data without a 64-to-1 multiplexer. That changes the plan and
-  needs its review first.
+  top 32 to 39) did not help, also not beside the upper lanes in the column
+  strips. Without one of its two read multiplexers the count falls by three
+  quarters (runs top 40 and 41, measurements that break the function), so
+  the table's read path has to change to a single multiplexer that serves
+  both readers, or to element data read without one. That changes the plan
+  and needs its review first.
 - Setup on the routed guides of run top 30: -0.745 ns (global-route
   estimate) on the AXI read path, whose read multiplexer spans x 570 to
   1,370 um of the north strip while `axi_rdata` leaves at x 1,760 um, and on
