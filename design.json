@@ -67,7 +67,8 @@
       "+test=ends",
       "+test=phase",
       "+test=settings",
-      "+test=stall"
+      "+test=stall",
+      "+test=table_reads"
     ]
   },
   "spec": "doc/plan.rst",

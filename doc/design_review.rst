@@ -346,3 +346,97 @@ changed documents alone, before the change was laid out.
      - The interface says that the padding is not a delay and that its bit 15
        means nothing.
      - Cases ``miss0`` and ``miss255`` (one delay each).
+
+Shared read port of the element table
+-------------------------------------
+
+The element table's two read multiplexers filled the north strip's east-west
+tracks, so the AXI read and the distributor were made to share one. This
+changes the architecture, and the changed plan and interface were read in the
+same way, from the requirements and the changed documents alone. The reading
+used a cycle model of the plan's issue wheel and credits for the frame-time
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - A table read is taken, then ``axi_phase`` sticks high, so ``axi_clk``
+       stops with the read flag set. A hold driven by the flag alone keeps the
+       distributor from issuing for good, the last tile never fills and
+       ``seq_done`` never comes, and neither reset can clear the flag.
+     - moderate
+     - The flag switches the select and holds the distributor only in the first
+       core cycle of the handshake cycle, marked by a core register that
+       follows the clock gate's enable. With the clock stopped that register
+       stays low. The read data comes from the distributor's job-field
+       registers.
+     - Reasoning only. No bench run stops the phase during a table read; listed
+       in the README.
+   * - 36
+     - The per-read cost of "up to two core cycles" is wrong: a job held for a
+       cycle can miss its context's slot on a lane's 13-slot issue wheel, and a
+       cycle model of the plan gave 5 cycles for one read.
+     - moderate
+     - The figure is removed. The documents say that a read can lengthen a
+       frame by a few cycles.
+     - Bench run ``test=table_reads``.
+   * - 37
+     - "The frame-time limit applies to frames without table reads" narrows a
+       limit that has no exception, and continuous reads at half the issue
+       cycles leave no margin.
+     - moderate
+     - The exemption is removed. The hold is one core cycle per read, so
+       continuous reads leave the distributor three of every four cycles, and
+       the frame-time limit holds at any rate of reads.
+     - Bench run ``test=table_reads`` (workload frame under continuous table
+       reads against 34,000 cycles).
+   * - 38
+     - The edge that loads the flag was ambiguous, a misaligned table address
+       could set it, and its reset was not stated.
+     - minor
+     - The plan names the edge, limits the flag to aligned addresses 0x100 to
+       0x1FC, and states that the AXI reset clears it.
+     - Bench runs ``test=table_reads`` (misaligned table read) and
+       ``test=axi_reset``.
+   * - 39
+     - Resets said that a request may be taken in the first AXI cycle after the
+       AXI reset ends, while the handshake takes it one AXI cycle after it is
+       seen.
+     - minor
+     - Resets now says that the request is seen in that cycle and taken in the
+       next.
+     - Bench run ``test=axi_reset``.
+   * - 40
+     - The outcome of a read whose address changes before the handshake was not
+       given.
+     - minor
+     - The interface states that its data and response are undefined and that
+       nothing else changes.
+     - None; the bench's master follows AXI4-Lite.
+   * - 41
+     - "The distributor issues no job in that cycle" cannot be checked at a
+       port.
+     - minor
+     - The interface says the hold is seen at the ports only as a longer frame.
+     - Bench run ``test=table_reads``.
+   * - 42
+     - The reason for the change named a record without its figures.
+     - minor
+     - The plan gives the detailed router's counts with and without the second
+       multiplexer.
+     - Runs top 30, 40 and 41.
+   * - 43
+     - A table write taken in the AXI cycle that holds a start acceptance is
+       refused or applied depending on which core cycle's BUSY the register
+       file sees, and the documents don't say which. This predates the shared
+       port.
+     - minor
+     - None yet. Open.
+     - None.

@@ -406,6 +406,15 @@ order. The slave waits for both.
 A read and a write taken in the same AXI cycle are independent. When they name
 the same register, the read returns the value from before the write.
 
+The master must hold ``axi_araddr`` unchanged from the AXI cycle in which it
+raises ``axi_arvalid`` until the read is taken, as AXI4-Lite requires. When the
+address changes before the handshake, the read's data and response are
+undefined, and nothing else changes. A read of ELEMENT[e] borrows the table's
+read port from the job distributor for the first core cycle of the AXI cycle
+in which it is taken. Reads of the table during a frame never change a delay.
+They are seen at the ports only as a frame that can end a few cycles later,
+still within the frame-time limit at any rate of reads.
+
 Resets
 ------
 
@@ -450,7 +459,8 @@ the port changes. Nothing in the other domain is reset.
 In the first cycle after a reset ends, every port behind it works normally: a
 profile beat may be accepted and a start may be accepted if a valid profile has
 been loaded since. In the first AXI cycle after the AXI reset ends, an AXI
-request may be taken.
+request is seen, and it is taken in the next AXI cycle, as the handshakes
+above describe.
 
 Clock phase
 -----------

@@ -396,6 +396,37 @@ with the write mask. It counts the delays of each tile. A tile is complete when
 its count reaches 1,024, or for the last tile of a frame the remainder of N;
 the streamer then reads it through port 1 in order of tiles.
 
+The element table has one 64-to-1 read multiplexer, which the distributor and
+AXI reads of ELEMENT[e] share. The register file raises ``axi_arready`` at the
+AXI edge after the one at which it sees ``axi_arvalid``, and AXI4-Lite holds
+the address from then until the handshake. At that same edge it registers a
+flag, set when the waiting read is aligned and lies in 0x100 to 0x1FC, and the
+word e. The flag is 0 in every other AXI cycle and is cleared by the AXI
+reset. In the first core cycle of the handshake cycle (the cycle after an
+enabled edge of the clock gate, marked by a core register) the flag switches
+the select from the distributor's element index to e and holds the
+distributor's issue. The distributor's job-field registers take the
+multiplexer's output in every core cycle, whether or not a job issues, so at
+the end of the handshake cycle the read data is taken from them, where that
+first core cycle left the table word. The AXI address then reaches only the
+decode of the other registers, and the multiplexer's output has one
+destination, a core cycle away. With a second multiplexer for AXI reads, the
+detailed router still had 42,308 violations after two iterations, 95% of them
+in the north strip, and 10,628 without it (runs/top_12_element_table.rst).
+
+While the phase alternates, a read of the table takes one core cycle from the
+distributor. The distributor issues at most one job per core cycle, to the
+next lane in turn that has a credit, and reads are taken at most in every other
+AXI cycle, so under continuous table reads it keeps three of every four core
+cycles against the one in two at which the four lanes take jobs. A job held
+for one cycle can still miss its context's slot on a lane's issue wheel and
+arrive several cycles later, so a read can lengthen a frame by a few cycles,
+and the frame-time limit holds with table reads at any rate. The testbench
+measures a workload frame under continuous table reads against it. When
+``axi_clk`` stops, the core register stays low, so a read left waiting never
+holds the distributor. While the phase does not alternate, a table read can
+return a wrong word, as other AXI timing is then not met either.
+
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -456,8 +487,9 @@ carry-save stages, and the flow maps for delay. The lane now synthesizes to
 CONTEXTS 13 comes nearest the estimate of 18,000 cells, so CONTEXTS is 13, the
 loop depth. The lane is about 2.5 times its estimate, because the 62-bit cross
 products and the finish unit's root dominate, not the contexts. The top
-synthesizes to 19,663 cells (17,234 without buffers and inverters, 3,808
-flops), against its estimate of 13,000. Both stay under the specification's
+synthesizes to 17,936 cells (15,928 without buffers and inverters, 3,818
+flops) with the element table's shared read port, against its estimate of
+13,000. Both stay under the specification's
 synthesized cell limits of 54,000 (lane) and 39,000 (top).
 
 Floorplan
@@ -711,7 +743,8 @@ RTL freeze
 The RTL is frozen at commit ``4d349de``, after the four-state simulation found
 ``tile_last`` unknown from reset and its register was given a reset. From then
 on an RTL change needs a reason from a report, a review or a failing test, and
-its commit names it.
+its commit names it. The one change since is the element table's shared read
+port (see `Memories`_), whose reason is the detailed route of the north strip.
 
 Invalid delays as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~

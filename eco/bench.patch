@@ -72,7 +72,7 @@ index 4a624a4..8074891 100644
          run_case("workload", 12, 0, 5000, 1'b0);
          run_case("workload", 16, 0, 0, 1'b1);
 diff --git a/tb/tfm_tb.sv b/tb/tfm_tb.sv
-index 9c6f01f..223905f 100644
+index 0755774..651ce31 100644
 --- a/tb/tfm_tb.sv
 +++ b/tb/tfm_tb.sv
 @@ -235,9 +235,10 @@ module tfm_tb;
@@ -193,7 +193,7 @@ index 9c6f01f..223905f 100644
                      end
                  end else begin
                      sb_beat++;
-@@ -971,9 +990,12 @@ module tfm_tb;
+@@ -982,9 +1001,12 @@ module tfm_tb;
              words += beats_in_tile(sb_delays, t);
          if (sb_last_words != words)
              fail($sformatf("%0d tile words compared, expected %0d", sb_last_words, words));
@@ -208,7 +208,7 @@ index 9c6f01f..223905f 100644
      endtask
  
      // Check FRAMES and STATUS once the frame end has crossed to axi_clk
-@@ -1037,6 +1059,18 @@ module tfm_tb;
+@@ -1048,6 +1070,18 @@ module tfm_tb;
                             frame_cycles, FRAME_CYCLE_LIMIT));
      endtask
  
@@ -227,7 +227,7 @@ index 9c6f01f..223905f 100644
      // Tests
  
      task automatic test_workload();
-@@ -1050,6 +1084,13 @@ module tfm_tb;
+@@ -1061,6 +1095,13 @@ module tfm_tb;
          ready_percent = 100;
          run_frame();
          check_frame_limit();
@@ -241,7 +241,7 @@ index 9c6f01f..223905f 100644
      endtask
  
      task automatic test_backpressure();
-@@ -1536,7 +1577,7 @@ module tfm_tb;
+@@ -1672,7 +1713,7 @@ module tfm_tb;
      endtask
  
      task automatic test_ends();
@@ -250,7 +250,7 @@ index 9c6f01f..223905f 100644
          load_case("ends");
          if (!case_has_saturation())
              fail("case ends holds no delay of 32767");
-@@ -1545,7 +1586,8 @@ module tfm_tb;
+@@ -1681,7 +1722,8 @@ module tfm_tb;
          load_profile();
          run_frame();
  

@@ -48,6 +48,13 @@ module tfm (
         axi_phase_q <= axi_phase;
     end
 
+    // Mark the first core cycle of each AXI cycle
+    logic axi_first_q;
+
+    always_ff @(posedge clk) begin
+        axi_first_q <= ~axi_phase_q;
+    end
+
     tfm_clock_gate u_axi_clock_gate (
         .clock(clk),
         .enable(~axi_phase_q),
@@ -101,6 +108,9 @@ module tfm (
     logic        settings_invalid;
     logic [5:0]  element_index;
     logic [31:0] element_data;
+    logic        element_hold;
+    logic [15:0] job_ex;
+    logic [15:0] job_ez;
 
     tfm_register_file u_register_file (
         .clock(axi_clk),
@@ -143,7 +153,10 @@ module tfm (
         .s2sq(s2sq),
         .settings_invalid(settings_invalid),
         .element_index(element_index),
-        .element_data(element_data)
+        .element_data(element_data),
+        .element_hold(element_hold),
+        .element_word({job_ez, job_ex}),
+        .axi_first(axi_first_q)
     );
 
     // Frame control
@@ -239,8 +252,6 @@ module tfm (
     logic [3:0]  job_valid;
     logic [15:0] job_px;
     logic [15:0] job_pz;
-    logic [15:0] job_ex;
-    logic [15:0] job_ez;
     logic        job_slot;
     logic [9:0]  job_offset;
     logic [3:0]  job_credit;
@@ -263,6 +274,7 @@ module tfm (
         .ne_last(frame_ne_last),
         .element_index(element_index),
         .element_data(element_data),
+        .element_hold(element_hold),
         .job_valid(job_valid),
         .job_px(job_px),
         .job_pz(job_pz),

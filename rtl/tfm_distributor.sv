@@ -16,6 +16,7 @@ module tfm_distributor (
     // element table
     output logic [5:0]  element_index,
     input  logic [31:0] element_data,
+    input  logic        element_hold,
 
     // jobs, one valid per lane and shared fields
     output logic [3:0]  job_valid,
@@ -79,12 +80,12 @@ module tfm_distributor (
         end
     end
 
-    // Wait for a free tile slot
+    // Wait for a free tile slot and the table's read port
     logic slot_blocked;
     logic issue;
 
     assign slot_blocked = tile_first_q & slot_owned_q[tile_q[0]];
-    assign issue = walking_q & any_credit & ~slot_blocked;
+    assign issue = walking_q & any_credit & ~slot_blocked & ~element_hold;
 
     // Find the end of each loop
     logic e_last;

@@ -48,7 +48,10 @@ module tfm_register_file (
 
     // element table
     input  logic [5:0]  element_index,
-    output logic [31:0] element_data
+    output logic [31:0] element_data,
+    output logic        element_hold,
+    input  logic [31:0] element_word,
+    input  logic        axi_first
 );
 
     localparam logic [31:0] ID_VALUE = 32'h54464D01;
@@ -73,6 +76,8 @@ module tfm_register_file (
     logic        read_valid_q;
     logic        read_error_q;
     logic [31:0] read_data_q;
+    logic        table_read_q;
+    logic [5:0]  table_index_q;
     logic        clear_start_refused_q;
     logic        clear_phase_error_q;
 
@@ -152,7 +157,7 @@ module tfm_register_file (
         if (!read_aligned) begin
             read_error = 1'b1;
         end else if (read_word[9:6] == TABLE_PAGE) begin
-            read_value = element_q[read_word[5:0]];
+            read_value = element_word;
         end else begin
             case (read_word)
                 WORD_ID: read_value = ID_VALUE;
@@ -169,6 +174,11 @@ module tfm_register_file (
         end
     end
 
+    // Open a read
+    logic read_opening;
+
+    assign read_opening = axi_arvalid & ~read_ready_q & (~read_valid_q | axi_rready);
+
     // Run the handshakes
     // Ready is registered, so it rises in the AXI cycle after the valids are seen.
     always_ff @(posedge clock) begin
@@ -177,6 +187,7 @@ module tfm_register_file (
             write_valid_q <= 1'b0;
             write_error_q <= 1'b0;
             read_ready_q <= 1'b0;
+            table_read_q <= 1'b0;
             read_valid_q <= 1'b0;
             read_error_q <= 1'b0;
             read_data_q <= 32'd0;
@@ -191,7 +202,8 @@ module tfm_register_file (
                 write_valid_q <= 1'b0;
             end
 
-            read_ready_q <= axi_arvalid & ~read_ready_q & (~read_valid_q | axi_rready);
+            read_ready_q <= read_opening;
+            table_read_q <= read_opening & read_aligned & (read_word[9:6] == TABLE_PAGE);
             if (read_taken) begin
                 read_valid_q <= 1'b1;
                 read_error_q <= read_error;
@@ -202,6 +214,14 @@ module tfm_register_file (
 
             clear_start_refused_q <= write_taken & write_status & axi_wstrb[0] & axi_wdata[3];
             clear_phase_error_q <= write_taken & write_status & axi_wstrb[0] & axi_wdata[5];
+        end
+    end
+
+    // Note the table word of an opening read
+    // The address is stable from the opening to the handshake, so the table read can use a registered index.
+    always_ff @(posedge clock) begin
+        if (read_opening) begin
+            table_index_q <= read_word[5:0];
         end
     end
 
@@ -262,7 +282,17 @@ module tfm_register_file (
     assign s2 = part_q[15:0];
     assign s2sq = part_q[31:16];
 
-    // Read the table for the distributor
-    assign element_data = element_q[element_index];
+    // Share the table's read port
+    // A table read takes the port in the first core cycle of its handshake cycle, and the distributor
+    // holds its issue for that cycle. The distributor's job fields register the port in every core
+    // cycle, so the read data comes from them at the end of the handshake cycle. With the AXI clock
+    // stopped, axi_first stays low, so a read left waiting never holds the distributor.
+    logic       table_select;
+    logic [5:0] table_index;
+
+    assign table_select = table_read_q & axi_first;
+    assign table_index = table_select ? table_index_q : element_index;
+    assign element_data = element_q[table_index];
+    assign element_hold = table_select;
 
 endmodule

@@ -640,6 +640,7 @@ module tfm_tb;
     int     response_delay = 0;
     longint write_taken = 0;
     longint read_taken = 0;
+    longint read_taken_cycle = 0;
 
     function automatic string resp_name(logic [1:0] resp);
         case (resp)
@@ -672,6 +673,8 @@ module tfm_tb;
     string       read_what = "";
     int          read_posted = 0;
     int          read_served = 0;
+    bit          read_chain = 0;
+    realtime     read_done_time = -1.0;
 
     initial begin : write_channel
         int waited;
@@ -737,8 +740,14 @@ module tfm_tb;
 
         forever begin
             wait (read_posted != read_served);
-            @(posedge master_clk);
-            #(drive_ns);
+
+            // Start a chained read without an idle AXI cycle
+            // It raises axi_arvalid as it drops axi_rready, which is the earliest
+            // a master may send the next read once the last response is taken.
+            if (!read_chain || $realtime != read_done_time) begin
+                @(posedge master_clk);
+                #(drive_ns);
+            end
             axi_araddr = read_addr;
             axi_arvalid = 1;
             axi_rready = 0;
@@ -752,6 +761,7 @@ module tfm_tb;
             if (!axi_arready)
                 fatal($sformatf("read of %03x not taken within %0d AXI cycles", read_addr, axi_wait_limit));
             read_taken = axi_cycle;
+            read_taken_cycle = cycle;
             if (axi_rvalid)
                 fail($sformatf("read of %03x taken while a read response was pending", read_addr));
             #(drive_ns);
@@ -789,6 +799,7 @@ module tfm_tb;
             end
             #(drive_ns);
             axi_rready = 0;
+            read_done_time = $realtime;
             read_served++;
         end
     end
@@ -1138,6 +1149,131 @@ module tfm_tb;
                                sb_last_cycle - release_cycle[i]));
             end
         end
+    endtask
+
+    // Element table reads during a frame
+    // A read of ELEMENT[e] takes the table's read port from the distributor
+    // for one AXI cycle. The orders below walk the table at different rates,
+    // so that some reads name the element being issued and most do not.
+    bit     table_reads_stop = 0;
+    longint table_read_cycles [$];
+
+    function automatic string table_order_name(int order);
+        case (order)
+            0: return "ascending";
+            1: return "descending";
+            2: return "stride 3";
+            default: return "random";
+        endcase
+    endfunction
+
+    function automatic int table_element(int order, int step);
+        case (order)
+            0: return step;
+            1: return 63 - step;
+            2: return (3 * step) % 64;
+            default: return stimulus_below(64);
+        endcase
+    endfunction
+
+    task automatic read_table_until_stopped(output int table_reads, output int other_reads,
+                                            output int misaligned_reads);
+        int          pass = 0;
+        int          order;
+        int          e;
+        logic [11:0] misaligned = 12'(ADDR_ELEMENT + 4 * 21 + 2);
+
+        table_reads = 0;
+        other_reads = 0;
+        misaligned_reads = 0;
+        while (!table_reads_stop) begin
+            order = pass % 4;
+            for (int step = 0; step < 64 && !table_reads_stop; step++) begin
+                e = table_element(order, step);
+                read_expect(12'(ADDR_ELEMENT + 4 * e), case_elements[e], ALL_BITS, OKAY,
+                            $sformatf("ELEMENT[%0d] in the %s pass", e, table_order_name(order)));
+                table_read_cycles.push_back(read_taken_cycle);
+                table_reads++;
+                if (table_reads % 1024 == 0)
+                    note($sformatf("%0d table reads, stream at tile %0d", table_reads, sb_tile));
+            end
+            if (table_reads_stop)
+                break;
+
+            // Read registers outside the table
+            // BUSY is judged only well inside the frame, since it reaches
+            // STATUS a few cycles after seq_ack and seq_done.
+            read_expect(ADDR_GRID_ORIGIN, case_settings[0], ALL_BITS, OKAY, "GRID_ORIGIN during the frame");
+            if (sb_state == SB_ACTIVE && sb_tile < sb_tiles - 1 && cycle > sb_ack_cycle + 16)
+                read_expect(ADDR_STATUS, BUSY | PROFILE_VALID, ALL_BITS, OKAY, "STATUS during the frame");
+            else
+                read_expect(ADDR_STATUS, PROFILE_VALID, ~BUSY, OKAY, "STATUS at the frame's ends");
+            other_reads += 2;
+
+            // Read a misaligned table address now and then
+            if (pass % 16 == 5) begin
+                read_expect(misaligned, 32'h0, ALL_BITS, SLVERR, "misaligned ELEMENT[21] during the frame");
+                misaligned_reads++;
+            end
+            pass++;
+        end
+    endtask
+
+    task automatic test_table_reads();
+        longint quiet_cycles;
+        longint extra_cycles;
+        int     table_reads;
+        int     other_reads;
+        int     misaligned_reads;
+        int     frame_reads = 0;
+
+        load_case("workload");
+        reset_all();
+        program_case();
+        check_elements("after programming");
+        load_profile();
+        ready_percent = 100;
+
+        // Measure the frame without reads
+        run_frame();
+        quiet_cycles = frame_cycles;
+        note($sformatf("frame without table reads: %0d cycles", quiet_cycles));
+
+        // Run the same frame under back-to-back reads
+        note("starting a frame of case workload with back-to-back reads of the element table");
+        table_reads_stop = 0;
+        table_read_cycles.delete();
+        read_chain = 1;
+        arm_frame();
+        fork
+            read_table_until_stopped(table_reads, other_reads, misaligned_reads);
+            begin
+                seq_start = 1;
+                wait_for_ack(2000);
+                wait_frame_end();
+                table_reads_stop = 1;
+            end
+        join
+        read_chain = 0;
+        check_after_frame();
+        check_elements("after the frame");
+
+        // Count the reads taken from seq_ack to the last tile beat
+        foreach (table_read_cycles[i])
+            if (table_read_cycles[i] >= sb_ack_cycle && table_read_cycles[i] <= sb_last_cycle)
+                frame_reads++;
+        note($sformatf("%0d table reads, %0d other register reads and %0d misaligned reads in all", table_reads,
+                       other_reads, misaligned_reads));
+        note($sformatf("table reads during the frame: %0d", frame_reads));
+        note($sformatf("frame with table reads: %0d cycles, without: %0d cycles", frame_cycles, quiet_cycles));
+
+        // Check the frame with reads against the frame-time limit
+        extra_cycles = frame_cycles - quiet_cycles;
+        if (frame_reads == 0)
+            fail("no table read was taken during the frame");
+        note($sformatf("frame %0d cycles longer with %0d table reads", extra_cycles, frame_reads));
+        if (frame_cycles > FRAME_CYCLE_LIMIT)
+            fail($sformatf("frame with table reads took %0d cycles, limit %0d", frame_cycles, FRAME_CYCLE_LIMIT));
     endtask
 
     task automatic test_core_reset();
@@ -1670,6 +1806,7 @@ module tfm_tb;
             "phase":        test_phase();
             "settings":     test_settings();
             "stall":        test_stall();
+            "table_reads":  test_table_reads();
             default:        fatal($sformatf("unknown test '%s'", test_name));
         endcase
 
