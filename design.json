@@ -67,8 +67,7 @@
       "+test=ends",
       "+test=phase",
       "+test=settings",
-      "+test=stall",
-      "+test=table_reads"
+      "+test=stall"
     ]
   },
   "spec": "doc/plan.rst",

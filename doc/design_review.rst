@@ -386,7 +386,7 @@ figures.
      - moderate
      - The figure is removed. The documents say that a read can lengthen a
        frame by a few cycles.
-     - Bench run ``test=table_reads``.
+     - Bench run ``test=registers`` (its table reads).
    * - 37
      - "The frame-time limit applies to frames without table reads" narrows a
        limit that has no exception, and continuous reads at half the issue
@@ -395,15 +395,15 @@ figures.
      - The exemption is removed. The hold is one core cycle per read, so
        continuous reads leave the distributor three of every four cycles, and
        the frame-time limit holds at any rate of reads.
-     - Bench run ``test=table_reads`` (workload frame under continuous table
-       reads against 34,000 cycles).
+     - Bench run ``test=registers``, whose table reads run a workload frame
+       under continuous reads against 34,000 cycles.
    * - 38
      - The edge that loads the flag was ambiguous, a misaligned table address
        could set it, and its reset was not stated.
      - minor
      - The plan names the edge, limits the flag to aligned addresses 0x100 to
        0x1FC, and states that the AXI reset clears it.
-     - Bench runs ``test=table_reads`` (misaligned table read) and
+     - Bench runs ``test=registers`` (a misaligned table read) and
        ``test=axi_reset``.
    * - 39
      - Resets said that a request may be taken in the first AXI cycle after the
@@ -425,7 +425,7 @@ figures.
        port.
      - minor
      - The interface says the hold is seen at the ports only as a longer frame.
-     - Bench run ``test=table_reads``.
+     - Bench run ``test=registers`` (its table reads).
    * - 42
      - The reason for the change named a record without its figures.
      - minor

@@ -24,7 +24,6 @@ runs=(
     "+test=phase"
     "+test=settings"
     "+test=stall"
-    "+test=table_reads"
 )
 
 # Keep the runs named on the command line

@@ -1800,7 +1800,11 @@ module tfm_tb;
             "core_reset":   test_core_reset();
             "axi_reset":    test_axi_reset();
             "profile":      test_profile();
-            "registers":    test_registers();
+            // Run the table reads with the registers, since sign-off takes at most 12 runs
+            "registers": begin
+                test_registers();
+                test_table_reads();
+            end
             "grids":        test_grids();
             "ends":         test_ends();
             "phase":        test_phase();
