@@ -577,3 +577,18 @@ not reach that check.
      - as top 30, with the element-data multiplexer taken out of the RTL, a
        measurement that breaks the function (not kept)
      - `top_12_element_table <top_12_element_table.rst>`__
+   * - top 42
+     - ``tfm``
+     - detailed route with no violations; antenna rounds and later stages
+       as in its record
+     - -0.841 after detailed placement; -0.007 after the tree; -0.643 after
+       the global-route stage; -0.284 after the routed-guide stage
+       (global-route estimates)
+     - -55.884 after detailed placement; -0.007 after the tree; -28.423
+       after the global-route stage
+     - +0.050 after the tree; +0.110 after the routed-guide stage
+     - 0 after every route of both stages
+     - 22,261 after the first iteration, 0 after the fourteenth
+     - the flow of ``d880991``, the element table with one read
+       multiplexer; 17,936 cells synthesized
+     - `top_13_shared_read_port <top_13_shared_read_port.rst>`__

@@ -47,9 +47,16 @@ its registers (runs top 32 to 39) lowered the detailed router's count. With
 one of the table's two 64-to-1 read multiplexers taken out of the RTL, as a
 measurement only, the count after the second iteration fell from 42,308 to
 10,628 or 7,130 (runs top 40 and 41, runs/top_12_element_table.rst).
-The top's sign-off figures below still come from the 1.32:1 die of runs top
-8 and 10.
-The RTL is frozen at `4d349de`.
+So the table now has one read multiplexer that the distributor and AXI reads
+share (commit `d880991`; doc/plan.rst, Memories; review rows 35 to 43). Run
+top 42, the flow of `d880991`, synthesizes the top to 17,936 cells, and its
+detailed route ends with no violations after 14 iterations (22,261 after the
+first), in 23 minutes at 14 threads (runs/top_13_shared_read_port.rst). The
+later stages of that build and the top's sign-off are listed under what is
+open. The top's sign-off figures below still come from the 1.32:1 die of runs
+top 8 and 10.
+The RTL was frozen at `4d349de`; the shared read port of the element table is
+the one change since, with the detailed route as its reason.
 
 The late change, the invalid flag in bit 15 of a delay, is taken as an ECO
 ([doc/eco.rst](doc/eco.rst)): patches in `eco/` for the RTL, model, cases and
@@ -66,7 +73,7 @@ declared.
 ## Targets and results
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst), on the RTL of
-`4d349de`; rows marked top 8 come from the flow of commit `5ae5363` with the
+`4d349de` except for top 42 and the bench rows; rows marked top 8 come from the flow of commit `5ae5363` with the
 lane abstract of `529d27a`, the lane rows from that of `e24ce26`. Rows marked
 "top 11" come from the flow of `c8c84f5` (placement and global route only),
 rows marked top 15 to 17 from the flows of `fb61436` to `bc80e1d`, top 18
@@ -75,7 +82,8 @@ runs/top_09_north_routing.rst names, top 24 with the global-route stage of
 `b04e264`, tops 25 to 29 and their probes with that of `69b6618` (and the
 changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`
 (top 31 with the change that its record names), tops 32 to 41 from that of
-`739b369` with the changes that runs/top_12_element_table.rst names, lane 10
+`739b369` with the changes that runs/top_12_element_table.rst names, top 42
+from that of `d880991` (RTL included), lane 10
 from that of `fbe668d`,
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
@@ -120,6 +128,8 @@ netlists and extracted SPEFs.
 | detailed-route violations, margins on the whole die | none | **60,822** after the first iteration, **19,128** after the ninth, falling 9% an iteration when stopped; 95% in the north strip (probe dr_c) | top 30 |
 | detailed-route violations, other arrangements of the north strip | none | **53,995** and **44,632** after the first two iterations with the column above `u_profile_xz0` in the north region (run top 30's placement: **53,507** and **42,308**, probes on detailed placement); bands and columns for the element table's bits overflow the global route (**5,523** after three iterations against **147**) | tops 32 to 38 |
 | the same with one of the element table's two read multiplexers taken out (measurement only) | none | **21,786** and **10,628** without the AXI read of the table, **16,366** and **7,130** without the element-data multiplexer, after the first two iterations | tops 40 and 41 |
+| detailed-route violations, the element table with one read multiplexer | none | **0** after 14 iterations (22,261 after the first); global route without overflow; setup -0.284 ns and hold +0.110 ns on the routed guides (global-route estimates) | top 42 |
+| frame under continuous reads of the element table | at most 34,000 cycles | 33,419 cycles (33,418 without reads) | bench `test=registers` |
 | die aspect and area, taller north strip | 1.4:1, 6.4 mm2 | 2,133.48 x 2,997.44 um, 1.405:1, 6.395 mm2 | tops 14 to 18 |
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.009 ns, hold +0.060 ns, 54.99 mW, `bench_invalid_delays` 16 | lane ECO 1, `signoff run` |
 | channels between lanes | at most 30 um | 29.92 um | top 8, `make check-top` |
@@ -133,9 +143,9 @@ netlists and extracted SPEFs.
 | top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner; probe of top 10: **182 pins** over slew (worst 0.755 ns on lane 0's clock branch), none over load | top 8 and probe of top 10, `signoff run` |
 | top port skew, clock-pin slew | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | **0.648 ns**, **0.645 ns**, **578 ps**; probe of top 10: all within | top 8 and probe of top 10, `signoff run` |
 | global-route overflow | none | lane 0, top 0 | lane 7, top 8 |
-| synthesized cells | lane 54,000, top 39,000 at most | lane 44,528, top 19,674 | lane 3, top 4 |
-| coverage, lines and branches | 90% | top 99.7% and 98.7%, lane 100% and 98.8% | `make test` on 1aeb243 |
-| mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `make test` on 1aeb243 |
+| synthesized cells | lane 54,000, top 39,000 at most | lane 44,528, top 17,936 (19,674 with two read multiplexers in the element table, top 4) | lane 3, top 42 |
+| coverage, lines and branches | 90% | top 99.7% and 98.8%, lane 100% and 98.8% | `make test` on 1aeb243, top again on the shared read port (`make test` after `d880991`) |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `make test` on 1aeb243, top again on the shared read port |
 
 ## What is closed and what is open
 
@@ -150,24 +160,19 @@ four-state simulation and the IR-drop sum.
 
 Open, each with its figure in `signoff/pending` (run top 8) or above:
 
-- The top's detailed route on the 1.4:1 floorplan. The global route has no
-  overflow since `04f2996` (run top 30); the detailed router starts from
-  about 60,000 violations, most of them met1 and met3 shorts over the
-  register file's part of the north strip, and falls too slowly (19,128
-  after nine iterations). The element table's two read ports ask about as
-  many east-west tracks as the strip has, and rearranging its cells (runs
-  top 32 to 39) did not help, also not beside the upper lanes in the column
-  strips. Without one of its two read multiplexers the count falls by three
-  quarters (runs top 40 and 41, measurements that break the function), so
-  the table's read path has to change to a single multiplexer that serves
-  both readers, or to element data read without one. That changes the plan
-  and needs its review first.
-- Setup on the routed guides of run top 30: -0.745 ns (global-route
-  estimate) on the AXI read path, whose read multiplexer spans x 570 to
-  1,370 um of the north strip while `axi_rdata` leaves at x 1,760 um, and on
-  the core reset synchronizer's fan-out. Holding the AXI pins over the
-  column (run top 31, not kept) helped the tree (+0.044 ns) but not the
-  routed guides (-0.986 ns), since the multiplexer itself spans the strip.
+- The top's sign-off on the 1.4:1 floorplan. Run top 42 (the element table
+  with one read multiplexer) routes in detail with no violations; its
+  antenna rounds, final stage and sign-off are given in
+  runs/top_13_shared_read_port.rst as far as they ran. Its routed guides
+  still miss setup by 0.284 ns (global-route estimate), with the worst
+  placed paths at `tile_ready` to the tile streamer and `prof_valid` to the
+  frame settings, and `signoff/pending` still holds run top 8's rows.
+- No bench run stops `axi_phase` during a table read, so the case of review
+  row 35 (a read left waiting while `axi_clk` is stopped) rests on reasoning.
+  Review row 43 (a table write in the AXI cycle of a start acceptance) is
+  open in the specification. The bench's table-read frame checks the frame
+  time against its limit only, so a hold of more than one cycle per read
+  would pass it.
 - A full build of the top with the current flow, and with it the routed
   top's picture. The routed-database ECO of the top (`make eco-top`) stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
