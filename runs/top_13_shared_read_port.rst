@@ -6,7 +6,7 @@ element table has one 64-to-1 read multiplexer instead of two
 (runs/top_12_element_table.rst). The plan was changed so that AXI reads of
 ELEMENT[e] and the job distributor share one (doc/plan.rst, Memories; review
 rows 35 to 43 in doc/design_review.rst), and run top 42 is the full flow of
-commit ``d880991`` on that RTL, from synthesis to the detailed route, with
+commit ``d880991`` on that RTL, from synthesis to GDS, with
 build/ kept from run top 30 for the lane and the kit. Placement, tree and
 routes ran at the flow's thread counts (6, and 14 for the detailed route).
 
@@ -83,13 +83,61 @@ The picture of the placed top is ``runs/tfm_placed_top42.png``
 (``flow/top/image.tcl``, scaled to 400 pixels with 32 colours by
 ImageMagick's ``convert``).
 
+After the detailed route
+------------------------
+
+Three antenna rounds in the detailed-route stage left 11, then 5, then 3 nets
+over the ratio (159 before the first), each round routing back to no
+violations, and the stage took 2,321 s in all. The final stage's extraction
+gives setup -0.329 ns (TNS -3.133 ns) and hold +0.096 ns. ``signoff run
+signoff/tfm.toml`` on this build (without ``--record``, its own ``--out``)
+gave these classes, with the pending rows of run top 8 still in place::
+
+    PASS  equiv        6 of 6 items passed
+    FAIL  crossings    3 of 4 items passed
+            fail synchroniser/rst_n: ... stage 1 of 2 (u_core_reset_sync.first_q_reg)
+            must feed one flip-flop of its own clock and nothing else, and feeds
+            scan_lockup_1_0, u_core_reset_sync.second_q_reg
+    OPEN  electrical   14 of 19 items passed
+            fail slew/func/ss_100C_1v60: 86 pins over; worst ANTENNA_2862/DIODE 0.7911 ns
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: axi_aresetn, rst_n
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/ss_100C_1v60: -0.32756 ns (at least 0),
+            u_register_file.table_read_q_reg/Q to g_column[0].u_column.top_job_ex[15]_reg/D;
+            25 of 8753 endpoints miss, by 3.359 ns in all
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 3 nets break an antenna rule: net29555 on met4 at
+            u_profile_tangent1.u_sram/din0[14] ...
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row tfm:clocks: remove the row
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+
+So the clock class passes on its own (port skew, clock-pin slew), and the
+pending row of run top 8 was removed. The remaining misses are new rows in
+``signoff/pending``. The worst setup path is the new table-read path: the
+flag, launched by ``axi_clk``, switches the multiplexer's select and must
+reach the job-field registers in one core cycle. The slew misses are all on
+diodes that the antenna rounds added after the last repair. The crossing miss
+comes from the scan stitching, which links the first stage of the core reset
+synchronizer to the next register of its chain through a lockup latch.
+
+The project's own scripts on the same build: ``scripts/clock_insertion.sh``
+passes (insertion 5.729 ns from ``clk``, 2.039 ns inside a lane, skew
+0.615 ns at the slow corner; 2.131 ns, 0.778 ns and 0.237 ns at the fast
+corner). ``scripts/flat_timing.sh`` fails: setup -0.329 ns with 23 endpoints
+in ``func`` at the slow corner and 86 top pins over slew at the slow corner
+in both modes, hold +0.093 ns slow and +0.021 ns fast, no load, fanout or
+unannotated net. The routed picture is ``runs/tfm_routed_top42.png``.
+
 What was not run
 ----------------
 
-This record was written while the detailed-route stage's antenna rounds ran.
-Everything after the detailed route (antennas, fill, extraction, GDS,
-``signoff run``, flat timing, clock insertion, scan shift and IR drop) is
-given below only where it was run. The bench's table-read frame measures the
+Scan shift simulation and the IR-drop sum (``scripts/scan_shift.sh``,
+``scripts/ir_drop.sh``) were not run on this build, nor the routed-database
+ECO of the top (``make eco-top``) that could repair the last setup paths.
+The bench's table-read frame measures the
 frame time under continuous reads (33,419 cycles against 33,418 without), but
 no bench run stops ``axi_phase`` during a table read, so the case of review
 row 35 rests on reasoning.

@@ -9,7 +9,7 @@ periods. The block is built in sky130hd at 100 MHz: a top level `tfm` with
 four instances of the hardened lane `tfm_lane`, four profile SRAMs and two
 tile SRAMs.
 
-<img src="runs/tfm_lane_routed.png" width="200" alt="routed lane">
+<img src="runs/tfm_routed_top42.png" width="240" alt="routed top, run top 42">
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
@@ -17,10 +17,12 @@ signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
 with the die-area goal in its limits as lane 9, and rebuilt on a new machine
 from the flow of `fbe668d` and signed off again with equal figures as lane
 10). The top's last
-full build (run top 8, picture `runs/tfm_routed.png`) gave SIGNOFF FAIL with
-antenna, slack, clocks and electrical failing, each listed in
-`signoff/pending` (runs/top_05_rebuild.rst), and a probe of the later flow on
-the same floorplan (run top 10) is described in runs/top_06_clock_trim.rst.
+full build on the 1.32:1 die (run top 8, picture `runs/tfm_routed.png`) gave
+SIGNOFF FAIL with antenna, slack, clocks and electrical failing
+(runs/top_05_rebuild.rst), and a probe of the later flow on the same
+floorplan (run top 10) is described in runs/top_06_clock_trim.rst. The first
+routed top on the specified 1.4:1 floorplan is run top 42 (the picture above),
+described below.
 
 The top's floorplan is the specified 1.4:1 with its control logic fenced into
 a full-width north strip: 2,133.48 x 2,997.44 um (1.405:1, 6.395 mm2) since
@@ -51,10 +53,12 @@ So the table now has one read multiplexer that the distributor and AXI reads
 share (commit `d880991`; doc/plan.rst, Memories; review rows 35 to 43). Run
 top 42, the flow of `d880991`, synthesizes the top to 17,936 cells, and its
 detailed route ends with no violations after 14 iterations (22,261 after the
-first), in 23 minutes at 14 threads (runs/top_13_shared_read_port.rst). The
-later stages of that build and the top's sign-off are listed under what is
-open. The top's sign-off figures below still come from the 1.32:1 die of runs
-top 8 and 10.
+first), in 23 minutes at 14 threads (runs/top_13_shared_read_port.rst). Its
+`signoff run` (not recorded) fails on setup (-0.328 ns), antennas (3 nets),
+slew on antenna diodes and one reset-synchronizer crossing, and passes the
+other classes it reached, clocks included. Rows of the table below that say
+"1.4:1 floorplan" come from run top 42, the other top rows from the 1.32:1
+die of runs top 8 and 10.
 The RTL was frozen at `4d349de`; the shared read port of the element table is
 the one change since, with the detailed route as its reason.
 
@@ -100,15 +104,18 @@ netlists and extracted SPEFs.
 |---|---|---|---|
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
 | top setup and hold, routed, sign-off extraction | no negative slack | setup **-0.762 ns** (7 endpoints, func) and **-0.249 ns** (shift); hold **-0.002 ns** at one input-port endpoint | top 8, `signoff run` |
+| the same, 1.4:1 floorplan | no negative slack | setup **-0.328 ns** (25 endpoints, func, `table_read_q` to the job-field registers); shift and hold pass at both corners | top 42, `signoff run` without `--record` |
 | the same, probe of top 10 | no negative slack | setup **-0.487 ns** (21 endpoints, func) and **-0.197 ns** (shift); hold **-0.026 ns** (`axi_phase` to `axi_phase_q_reg`) | probe of top 10, `signoff run` without `--record` |
 | frame of 256 pixels by 64 elements | at most 34,000 cycles | 33,418 cycles | bench `test=workload` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` |
 | delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
 | insertion inside a lane | 3.5 ns | 2.042 ns | `scripts/clock_insertion.sh`, top 8 |
 | insertion from `clk` and skew across both levels | 6.0 ns, 0.7 ns | 5.156 ns; skew **1.532 ns**, missed (spread inside the core and AXI register trees, 1.23 and 1.13 ns); 0.476 ns at the fast corner | `scripts/clock_insertion.sh`, top 8 |
+| the same, 1.4:1 floorplan | 6.0 ns, 0.7 ns | 5.729 ns, lane 2.039 ns; skew 0.615 ns; 2.131 ns and 0.237 ns at the fast corner | `scripts/clock_insertion.sh`, top 42 |
 | the same, trimmed trees | 6.0 ns, 0.7 ns | 5.119 ns; skew 0.607 ns (lane 0's flops 0.2 ns after the other lanes'); 0.292 ns at the fast corner | `scripts/clock_insertion.sh`, probe of top 10 |
 | flat timing, both levels, both modes | no negative slack | setup **-0.753 ns** func and **-0.370 ns** shift at the slow corner; hold +0.119 ns slow, +0.060 ns fast | `scripts/flat_timing.sh`, top 8 |
 | the same, trimmed trees | no negative slack | setup **-0.602 ns** func (`prof_valid` to `profile_valid_reg`) and **-0.313 ns** shift; hold +0.084 ns slow, +0.023 ns fast | `scripts/flat_timing.sh`, probe of top 10 |
+| the same, 1.4:1 floorplan, each level held to its own limits | no violation | setup **-0.329 ns** func slow (23 endpoints), shift passes; hold +0.093 ns slow, +0.021 ns fast; **86 top pins** over slew at the slow corner (antenna diodes); no load, fanout or unannotated net | `scripts/flat_timing.sh`, top 42 |
 | the same, each level held to its own limits | no violation | setup **-0.602 ns** func slow, +0.382 ns shift slow (present SDC); hold +0.084 ns slow, +0.023 ns fast; **169 top and 8 lane boundary pins** over slew at the slow corner, none at the fast; no load or fanout violation; no net without parasitics | `scripts/flat_timing.sh` of `4b83943`, probe of top 10 |
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
 | IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 8 |
@@ -139,7 +146,11 @@ netlists and extracted SPEFs.
 | no control output unknown after reset | four-state RTL simulation | passes | `scripts/xprop.sh` |
 | lane DRC, LVS, antennas | clean | clean | lane 7, `signoff run` |
 | top DRC, LVS | clean | clean | top 8, `signoff run` |
+| top antennas, 1.4:1 floorplan | clean | **3 nets** over the ratio, on met4 at profile-memory data inputs | top 42, `signoff run` |
 | top antennas | clean | **11 nets** over the ratio | top 8, `signoff run` (the probe of top 10 left out the antenna round and says nothing here) |
+| top slew, load, 1.4:1 floorplan | 0.5 ns (SDC), Liberty's load | **86 pins** over slew at ss, all on antenna diodes (worst 0.791 ns), 3 at tt; none over load; `rst_n` and `axi_aresetn` unbuffered at their synchronizers | top 42, `signoff run` |
+| top port skew, clock-pin slew, 1.4:1 floorplan | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | within them (the clocks class passes) | top 42, `signoff run` |
+| top LVS, routing, IR, power grid, macros, equivalence, 1.4:1 floorplan | clean | pass; reset synchronizer crossing **fails** (its first stage feeds a scan lockup latch) | top 42, `signoff run` |
 | top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner; probe of top 10: **182 pins** over slew (worst 0.755 ns on lane 0's clock branch), none over load | top 8 and probe of top 10, `signoff run` |
 | top port skew, clock-pin slew | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | **0.648 ns**, **0.645 ns**, **578 ps**; probe of top 10: all within | top 8 and probe of top 10, `signoff run` |
 | global-route overflow | none | lane 0, top 0 | lane 7, top 8 |
@@ -161,20 +172,23 @@ four-state simulation and the IR-drop sum.
 Open, each with its figure in `signoff/pending` (run top 8) or above:
 
 - The top's sign-off on the 1.4:1 floorplan. Run top 42 (the element table
-  with one read multiplexer) routes in detail with no violations; its
-  antenna rounds, final stage and sign-off are given in
-  runs/top_13_shared_read_port.rst as far as they ran. Its routed guides
-  still miss setup by 0.284 ns (global-route estimate), with the worst
-  placed paths at `tile_ready` to the tile streamer and `prof_valid` to the
-  frame settings, and `signoff/pending` still holds run top 8's rows.
+  with one read multiplexer) is routed to GDS with no detailed-route
+  violations, and `signoff run` on it passes every class but four, each now
+  a row of `signoff/pending`: setup -0.328 ns in `func` on the new
+  table-read path, 3 nets over the antenna ratio, 86 antenna diodes over the
+  slew limit with the reset ports unbuffered, and the core reset
+  synchronizer's first stage feeding a scan lockup latch
+  (runs/top_13_shared_read_port.rst). Its DRC result and a recorded run
+  from a clean checkout (`make signoff`) are still to come.
 - No bench run stops `axi_phase` during a table read, so the case of review
   row 35 (a read left waiting while `axi_clk` is stopped) rests on reasoning.
   Review row 43 (a table write in the AXI cycle of a start acceptance) is
   open in the specification. The bench's table-read frame checks the frame
   time against its limit only, so a hold of more than one cycle per read
   would pass it.
-- A full build of the top with the current flow, and with it the routed
-  top's picture. The routed-database ECO of the top (`make eco-top`) stopped
+- A build of the top from a clean checkout with the current flow (run top
+  42 reused the lane and kit of the build folder). The routed-database ECO
+  of the top (`make eco-top`), which could repair the last setup paths, stopped
   on its first routed top in `repair_timing` (GRT-0703) and is not in the path
   to the final views.
 - The top with four ECO lanes: its build (`make eco-top-lanes`, written and
