@@ -579,16 +579,17 @@ not reach that check.
      - `top_12_element_table <top_12_element_table.rst>`__
    * - top 42
      - ``tfm``
-     - detailed route with no violations; antenna rounds and later stages
-       as in its record
+     - GDS; ``signoff run`` without ``--record``
      - -0.841 after detailed placement; -0.007 after the tree; -0.643 after
        the global-route stage; -0.284 after the routed-guide stage
-       (global-route estimates)
+       (global-route estimates); -0.328 in sign-off
      - -55.884 after detailed placement; -0.007 after the tree; -28.423
-       after the global-route stage
-     - +0.050 after the tree; +0.110 after the routed-guide stage
+       after the global-route stage; -3.359 in sign-off
+     - +0.050 after the tree; +0.110 after the routed-guide stage; passes
+       in sign-off at both corners
      - 0 after every route of both stages
-     - 22,261 after the first iteration, 0 after the fourteenth
+     - 22,261 after the first iteration, 0 after the fourteenth; 3 nets
+       over the antenna ratio
      - the flow of ``d880991``, the element table with one read
        multiplexer; 17,936 cells synthesized
      - `top_13_shared_read_port <top_13_shared_read_port.rst>`__

@@ -113,8 +113,16 @@ gave these classes, with the pending rows of run top 8 still in place::
     PASS  routing      6 of 6 items passed
     PASS  ir           2 of 2 items passed
     PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       0 of 1 items passed
+            fail tfm_lane: build/signoff/tfm_lane/report.json says PASS, but changed
+            since: rtl/tfm_distributor.sv, rtl/tfm_register_file.sv, rtl/tfm.sv
+    SIGNOFF FAIL tfm (not signed off): 24 passed; failed: crossings, clocks, levels,
+    record; open: antenna, slack, electrical
 
-So the clock class passes on its own (port skew, clock-pin slew), and the
+The levels check wants the lane's sign-off run again, since its report
+names the top's changed RTL files, and the record check compares with run top
+8's recorded figures, since this run was not recorded. So the clock class passes on its own (port skew, clock-pin slew), and the
 pending row of run top 8 was removed. The remaining misses are new rows in
 ``signoff/pending``. The worst setup path is the new table-read path: the
 flag, launched by ``axi_clk``, switches the multiplexer's select and must
@@ -134,9 +142,13 @@ unannotated net. The routed picture is ``runs/tfm_routed_top42.png``.
 What was not run
 ----------------
 
-Scan shift simulation and the IR-drop sum (``scripts/scan_shift.sh``,
-``scripts/ir_drop.sh``) were not run on this build, nor the routed-database
-ECO of the top (``make eco-top``) that could repair the last setup paths.
+``scripts/scan_shift.sh`` passes on the final netlists of both levels: 20
+chains at the top, the top's own four with 954 to 955 flops (spread 0.1%),
+each traced length equal to the measured one.
+
+The IR-drop sum (``scripts/ir_drop.sh``) had not finished when this record
+was written, and the routed-database ECO of the top (``make eco-top``), which
+could repair the last setup paths, was not run.
 The bench's table-read frame measures the
 frame time under continuous reads (33,419 cycles against 33,418 without), but
 no bench run stops ``axi_phase`` during a table read, so the case of review

@@ -143,6 +143,7 @@ netlists and extracted SPEFs.
 | pin edges, macro orientation, layers, aspect, lane outline | as planned | 48 of 48 floorplan checks on the placed top | top 11, `make check-top` |
 | scan chains, balanced within 10% | 4 per lane, 4 at the top | lane 1,233 to 1,234 flops, top 952 to 953 | lane 5, top 7 |
 | scan shift through every chain | each chain's length as traced | passes at both levels, routed netlists (20 chains at the top) | `scripts/scan_shift.sh`, top 8 |
+| the same, 1.4:1 floorplan | each chain's length as traced | passes; the top's own chains 954 to 955 flops | `scripts/scan_shift.sh`, top 42 |
 | no control output unknown after reset | four-state RTL simulation | passes | `scripts/xprop.sh` |
 | lane DRC, LVS, antennas | clean | clean | lane 7, `signoff run` |
 | top DRC, LVS | clean | clean | top 8, `signoff run` |
@@ -150,7 +151,7 @@ netlists and extracted SPEFs.
 | top antennas | clean | **11 nets** over the ratio | top 8, `signoff run` (the probe of top 10 left out the antenna round and says nothing here) |
 | top slew, load, 1.4:1 floorplan | 0.5 ns (SDC), Liberty's load | **86 pins** over slew at ss, all on antenna diodes (worst 0.791 ns), 3 at tt; none over load; `rst_n` and `axi_aresetn` unbuffered at their synchronizers | top 42, `signoff run` |
 | top port skew, clock-pin slew, 1.4:1 floorplan | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | within them (the clocks class passes) | top 42, `signoff run` |
-| top LVS, routing, IR, power grid, macros, equivalence, 1.4:1 floorplan | clean | pass; reset synchronizer crossing **fails** (its first stage feeds a scan lockup latch) | top 42, `signoff run` |
+| top DRC, LVS, routing, IR, power grid, macros, equivalence, 1.4:1 floorplan | clean | pass; reset synchronizer crossing **fails** (its first stage feeds a scan lockup latch) | top 42, `signoff run` |
 | top slew, load | 0.5 ns (SDC), Liberty's load | **883 pins** over slew, **5** over load at the slow corner; probe of top 10: **182 pins** over slew (worst 0.755 ns on lane 0's clock branch), none over load | top 8 and probe of top 10, `signoff run` |
 | top port skew, clock-pin slew | 0.5 ns `clk`, 0.6 ns `axi_clk`; 150 ps at tt | **0.648 ns**, **0.645 ns**, **578 ps**; probe of top 10: all within | top 8 and probe of top 10, `signoff run` |
 | global-route overflow | none | lane 0, top 0 | lane 7, top 8 |
@@ -178,8 +179,10 @@ Open, each with its figure in `signoff/pending` (run top 8) or above:
   table-read path, 3 nets over the antenna ratio, 86 antenna diodes over the
   slew limit with the reset ports unbuffered, and the core reset
   synchronizer's first stage feeding a scan lockup latch
-  (runs/top_13_shared_read_port.rst). Its DRC result and a recorded run
-  from a clean checkout (`make signoff`) are still to come.
+  (runs/top_13_shared_read_port.rst). DRC and LVS pass. The lane's
+  sign-off must run again for the levels check, since its report names the
+  top's changed RTL, and a recorded run from a clean checkout (`make
+  signoff`) is still to come.
 - No bench run stops `axi_phase` during a table read, so the case of review
   row 35 (a read left waiting while `axi_clk` is stopped) rests on reasoning.
   Review row 43 (a table write in the AXI cycle of a start acceptance) is
