@@ -55,8 +55,11 @@ top 42, the flow of `d880991`, synthesizes the top to 17,936 cells, and its
 detailed route ends with no violations after 14 iterations (22,261 after the
 first), in 23 minutes at 14 threads (runs/top_13_shared_read_port.rst). Its
 `signoff run` (not recorded) fails on setup (-0.328 ns), antennas (3 nets),
-slew on antenna diodes and one reset-synchronizer crossing, and passes the
-other classes it reached, clocks included. Rows of the table below that say
+slew on antenna diodes and one reset-synchronizer crossing. Its clock checks
+pass (the class failed only on run top 8's stale pending row, now removed),
+its levels and record checks fail because the lane's sign-off report predates
+the top's RTL change and the run was not recorded, and its other classes
+pass, DRC and LVS included. Rows of the table below that say
 "1.4:1 floorplan" come from run top 42, the other top rows from the 1.32:1
 die of runs top 8 and 10.
 The RTL was frozen at `4d349de`; the shared read port of the element table is
