@@ -123,6 +123,7 @@ netlists and extracted SPEFs.
 | lane slew, load | Liberty's limits | within them | lane 6, `signoff run` |
 | IR drop, top plus lane | 3% (2.0% top, 1.0% lane) | 0.591% VPWR, 0.588% VGND (top 0.57%, lane 0.02%) at an assumed activity of 0.2 | `scripts/ir_drop.sh`, top 8 |
 | the same, workload activity | 3% (2.0% top, 1.0% lane) | 0.532% VPWR, 0.535% VGND (top 9.29 mV, lane 0.30 mV), activity from the workload simulated on both final netlists | `scripts/ir_drop.sh` of `63d6b9c`, probe of top 10 |
+| the same, 1.4:1 floorplan | 3% (2.0% top, 1.0% lane) | 0.525% VPWR, 0.507% VGND (top 9.12 mV, lane 0.32 mV), workload activity on both final netlists | `scripts/ir_drop.sh`, top 42 |
 | lane IR drop at its workload | 1.0% | passes (power 54.9 mW) | lane 6, `signoff run` |
 | lane die area | 680,000 um2 | 677,710 um2 | lane 9, `signoff run` |
 | lane utilization | starts at 50% | 50.0% placed, 54.7% routed with taps | lane 3, `scripts/ir_drop.sh` |
