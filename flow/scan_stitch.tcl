@@ -108,23 +108,28 @@ foreach members $chains {
     incr index
 }
 
-# Move a synchronizer first stage off each chain's end
+# Move a synchronizer first stage off the end of each clock's run in a chain
+# A first stage's Q may feed only its second stage and scan paths that case analysis
+# blocks. At a chain's end it would feed scan_out, and where the clock changes it would
+# feed the lockup latch, whose D no case analysis blocks. So each run of one clock ends
+# in another flop of that clock, which is moved there from earlier in the run.
 set index 0
 foreach members $chains {
     set last [expr {[llength $members] - 1}]
-    set clock [lindex $members end 1]
-    if {[first_stage [lindex $members end 0] $clock]} {
+    for {set end 0} {$end <= $last} {incr end} {
+        set clock [lindex $members $end 1]
+        if {$end < $last && [lindex $members [expr {$end + 1}] 1] eq $clock} continue
+        if {![first_stage [lindex $members $end 0] $clock]} continue
         set swap -1
-        for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
+        for {set position [expr {$end - 1}]} {$position >= 0} {incr position -1} {
             if {[lindex $members $position 1] ne $clock} break
             if {![first_stage [lindex $members $position 0] $clock]} { set swap $position; break }
         }
-        if {$swap < 0} { error "chain $index ends in first stages only" }
+        if {$swap < 0} { error "chain $index has a run of $clock that holds first stages only" }
         set moved [lindex $members $swap]
-        set members [lreplace $members $swap $swap]
-        lappend members $moved
-        lset chains $index $members
+        set members [linsert [lreplace $members $swap $swap] $end $moved]
     }
+    lset chains $index $members
     incr index
 }
 

@@ -9,8 +9,20 @@ set_placement_rc
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
+# buffer_ports skips a port that case analysis holds constant, and the flow mode holds rst_n
+# and axi_aresetn at 1, so both reached their synchronizers with no buffer between (run top
+# 42). The case is lifted while the ports are buffered.
 puts "detail place: buffer_ports and repair_design"
+set resets [get_ports {rst_n axi_aresetn}]
+unset_case_analysis $resets
 buffer_ports
+set_case_analysis 1 $resets
+foreach port {rst_n axi_aresetn} {
+    set sinks [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+    if {[llength $sinks] != 1 || ![string match *buf* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        error "detail place: $port has no port buffer"
+    }
+}
 repair_design
 connect_supplies
 
