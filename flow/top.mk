@@ -76,7 +76,7 @@ $(TOP)/stamps/8_hold: $(TOP)/8_trim.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/route_hold.tcl flow/top/route_layers.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/top/detail_route.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/top/detail_route.tcl flow/top/antenna_buffers.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_eco: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/eco.tcl flow/top/route_layers.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)

@@ -5,6 +5,7 @@
 # after it, as the full stage would; only 9_route.odb is the stage's result.
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/antenna_buffers.tcl
 
 set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -97,6 +98,40 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     route_in_detail
 }
 puts "detail route: violations left on [llength [violation_nets]] nets"
+
+# Buffer the macro inputs that the antenna rounds left over the ratio
+# flow/top/antenna_buffers.tcl gives the reason. The buffers' nets are routed globally in an
+# incremental route and then in detail, and a diode round follows if a buffer's input is
+# still over the ratio.
+if {[check_antennas -report_file $reports_dir/9_antennas_rounds.rpt]} {
+    global_route -start_incremental
+    set nets [insert_antenna_buffers $reports_dir/9_antennas_rounds.rpt]
+    if {[llength $nets]} {
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental -congestion_report_file $reports_dir/9_congestion_buffers.rpt
+        puts "detail route: [llength $nets] nets of the antenna buffers routed again"
+        route_in_detail $round_iterations
+        if {[check_antennas]} {
+            puts "detail route: antenna repair after the buffers"
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+            foreach inst $locked { $inst setPlacementStatus PLACED }
+            route_in_detail $round_iterations
+        }
+    } else {
+        global_route -end_incremental
+    }
+    puts "detail route: violations left on [llength [violation_nets]] nets after the antenna buffers"
+}
 check_antennas -report_file $reports_dir/9_antennas.rpt
 
 # Fill the rows
