@@ -9,7 +9,11 @@ source flow/top/views.tcl
 source flow/top/route_layers.tcl
 
 # Slew above which a tree net is split, under the SDC's 0.5 ns
-set split_slew 0.4
+# The margin stands for the detailed routes and the antenna diodes that come after this
+# stage: at 0.4 ns, two south tree nets split here (clknet_4_5_0 and clknet_4_1_0 of
+# clock_registers) reached 0.66 and 0.64 ns on run top 42's extracted routes, with 19 and
+# 14 diodes on them.
+set split_slew 0.3
 set lane_tolerance 0.04
 
 open_stage 8_global_route.odb slow
