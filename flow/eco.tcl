@@ -19,8 +19,8 @@ if {$step ni {setup hold hold_slow}} {
     exit 1
 }
 set corner [dict get {setup slow hold fast hold_slow slow} $step]
-set input [dict get {setup 9_route hold 9_eco_setup hold_slow 9_eco_hold} $step]
-set stage [dict get {setup 9_eco_setup hold 9_eco_hold hold_slow 9_eco} $step]
+set input [dict get {setup 9_detail hold 9_eco_setup hold_slow 9_eco_hold} $step]
+set stage [dict get {setup 9_eco_setup hold 9_eco_hold hold_slow 9_route} $step]
 
 # Worst slacks in ns and the slew and load violations
 proc timing_figures {} {
@@ -81,7 +81,6 @@ try {
     read_constraints $sdc flow
     check_constraints
     set_placement_rc
-    set_placement_padding -masters $tie_cell -left 1 -right 1
 
     # Time the input with its own extraction
     run_session extract $input $corner
@@ -139,15 +138,22 @@ try {
     # that the ECO itself adds.
     set slew_margin 10
     set cap_margin 10
-    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+    # The setup margin covers the routes of the changed nets, which the repair estimates from
+    # placement: on run top 42's routed database a repair to 0.000 ns estimated ended at
+    # -0.159 ns on the extracted routes.
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
     set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 
     # Repair
     if {$step eq "setup"} {
         puts "eco: repair_design with $slew_margin% slew and $cap_margin% load margins"
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        # Without buffer removal: a removed buffer joins two routed nets, and the incremental
+        # route stopped on the joined net (GRT-0703, no routing segment at a pin position) on
+        # run top 10's and run top 42's routed databases. Sizing and pin swaps met setup on
+        # run top 42's (-0.329 ns to 0.000 ns estimated, 8 cells resized).
         puts "eco: repair_timing -setup with a $setup_margin ns margin"
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     } else {
         puts "eco: repair_timing -hold with a $hold_margin ns margin"
         repair_timing -hold -hold_margin $hold_margin
@@ -159,15 +165,27 @@ try {
     # Legalize the new and resized cells only
     # Every other cell is locked, since a full legalization moves thousands of cells and
     # detailed routing of the result diverges.
+    # The cells that move keep one site clear on each side, which also keeps them off the
+    # tie cells (npc.2). The tie cells themselves get no padding here: the detailed route's
+    # antenna rounds place diodes without it, and on run top 42's routed database two diodes
+    # abut a tie cell (DPL-0011 when the ECO padded the tie cells), which its DRC passed.
     set locked {}
+    set moving {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![info exists place_before($name)] || $place_before($name) ne [cell_place $inst]} continue
+        if {![info exists place_before($name)] || $place_before($name) ne [cell_place $inst]} {
+            lappend moving $name
+            continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    if {[llength $moving]} {
+        set_placement_padding -instances [lmap name $moving { sta::find_instance $name }] -left 1 -right 1
+    }
     detailed_placement
+    check_placement -verbose
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Find the changed cells and the nets on their pins

@@ -31,8 +31,8 @@ floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/6_detail_place.odb $(TOP_TIMING) $(TOP)/reports/placed.png
 
 cts-top: $(TOP)/7_cts.odb
-route-top: $(TOP)/9_route.odb
-eco-top: $(TOP)/9_eco.odb
+route-top: $(TOP)/9_detail.odb
+eco-top: $(TOP)/9_route.odb
 final-top: $(TOP)/reports/10_final.png $(TOP)/10_final.gds $(TOP)/10_final.v $(TOP)/10_final.spef $(TOP)/10_final.sdc
 
 check-top: $(TOP)/6_detail_place.odb
@@ -75,10 +75,10 @@ $(TOP)/stamps/8_trim: $(TOP)/8_global_route.odb $(TOP_CTS_VIEWS) FORCE
 $(TOP)/stamps/8_hold: $(TOP)/8_trim.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/route_hold.tcl flow/top/route_layers.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
-$(TOP)/stamps/9_route: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
+$(TOP)/stamps/9_detail: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/detail_route.tcl flow/top/antenna_buffers.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
-$(TOP)/stamps/9_eco: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
+$(TOP)/stamps/9_route: $(TOP)/9_detail.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/eco.tcl flow/top/route_layers.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
@@ -143,17 +143,18 @@ $(TOP)/8_hold.odb: $(TOP)/stamps/8_hold
 	$(TOP_CTS_RUN) HOLD_CORNER=fast $(OPENROAD_TOP) flow/top/route_hold.tcl | tee $(TOP)/logs/8_hold_fast.log
 	$(TOP_CTS_RUN) HOLD_CORNER=slow $(OPENROAD_TOP) flow/top/route_hold.tcl | tee $(TOP)/logs/8_hold.log
 
-$(TOP)/9_route.odb: $(TOP)/stamps/9_route
+$(TOP)/9_detail.odb: $(TOP)/stamps/9_detail
 	@echo "route-top: detailed route, antennas, fill"
-	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/top/detail_route.tcl | tee $(TOP)/logs/9_route.log
+	$(TOP_CTS_RUN) $(OPENROAD_TOP_ROUTE) flow/top/detail_route.tcl | tee $(TOP)/logs/9_detail.log
 
-# Repair on the routed database, not yet in the path to the hand-off views: it reroutes
-# the changed nets in detail and stops on any violation that routing leaves
-$(TOP)/9_eco.odb: $(TOP)/stamps/9_eco
+# Repair on the routed database: setup, slew and load at the slow corner, then hold at the
+# fast and the slow corner; each step routes the changed nets again in detail and stops on
+# any violation that routing leaves. Its result is the routed top that the final stage reads.
+$(TOP)/9_route.odb: $(TOP)/stamps/9_route
 	@echo "eco-top: repair on the routed database, setup, slew and load at the slow corner, then hold at the fast and the slow"
 	$(TOP_CTS_RUN) ECO_STEP=setup $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_eco_setup.log
 	$(TOP_CTS_RUN) ECO_STEP=hold $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_eco_hold.log
-	$(TOP_CTS_RUN) ECO_STEP=hold_slow $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_eco.log
+	$(TOP_CTS_RUN) ECO_STEP=hold_slow $(OPENROAD_TOP_ROUTE) flow/eco.tcl | tee $(TOP)/logs/9_route.log
 
 $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef $(foreach corner,slow typical fast,$(TOP)/10_final_$(corner).spef) $(TOP)/10_final.sdc &: $(TOP)/stamps/10_final
 	@echo "final-top: extraction, netlist, SPEF, DEF, SDC"

@@ -2,7 +2,8 @@
 # The steps are those of flow/detail_route.tcl, which the lane uses. The database is
 # written after the main route and after each antenna round (9_route_main.odb,
 # 9_route_round<N>.odb). ROUTE_RESUME names one of them to go on from, with the steps
-# after it, as the full stage would; only 9_route.odb is the stage's result.
+# after it, as the full stage would; only 9_detail.odb is the stage's result, which
+# flow/eco.tcl repairs into 9_route.odb.
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/antenna_buffers.tcl
@@ -140,4 +141,4 @@ check_placement -verbose
 connect_supplies
 check_supplies
 
-finish_stage 9_route
+finish_stage 9_detail
