@@ -1,6 +1,9 @@
 # Routed ECO for either level
 source flow/common.tcl
-if {$level eq "tfm"} { source flow/top/views.tcl }
+if {$level eq "tfm"} {
+    source flow/top/views.tcl
+    source flow/top/antenna_buffers.tcl
+}
 source flow/extraction.tcl
 
 set sdc [dict get {tfm constraints/tfm.sdc tfm_lane constraints/tfm_lane.sdc} $level]
@@ -281,6 +284,39 @@ try {
             puts "eco: antenna repair, round $pass"
             repair_antennas $diode_cell -iterations 1
             route_in_detail
+        }
+        # At the top, a macro input that the rounds leave over the ratio gets a buffer before it
+        # (flow/top/antenna_buffers.tcl): on run top 43 the setup step left one tile-memory
+        # address input on met3 at 6,374 against 6,078 after three rounds.
+        if {$level eq "tfm" && [check_antennas -report_file $reports_dir/${stage}_antennas_rounds.rpt] > $antennas_before} {
+            global_route -start_incremental
+            set buffer_nets [insert_antenna_buffers $reports_dir/${stage}_antennas_rounds.rpt]
+            # Legalize the new buffers again with one site clear on each side (npc.2)
+            set buffers {}
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {![info exists place_before([$inst getName])] && [string match antenna_buffer_* [$inst getName]]} {
+                    lappend buffers [$inst getName]
+                } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            if {[llength $buffers]} {
+                set_placement_padding -instances [lmap name $buffers { sta::find_instance $name }] -left 1 -right 1
+                detailed_placement
+            }
+            foreach inst $locked { $inst setPlacementStatus PLACED }
+            remove_wires $buffer_nets
+            foreach net $buffer_nets { dict set reroute $net antenna_buffer }
+            global_route -end_incremental -congestion_report_file $reports_dir/${stage}_congestion_buffers.rpt
+            puts "eco: [llength $buffers] antenna buffers, [llength $buffer_nets] nets routed again"
+            route_in_detail
+            if {[check_antennas] > $antennas_before} {
+                puts "eco: antenna repair after the buffers"
+                repair_antennas $diode_cell -iterations 1
+                route_in_detail
+            }
         }
         set antenna_nets [check_antennas -report_file $reports_dir/${stage}_antennas.rpt]
         puts "eco: $antenna_nets nets break the antenna rules, $antennas_before before the ECO"

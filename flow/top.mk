@@ -79,7 +79,7 @@ $(TOP)/stamps/9_detail: $(TOP)/8_hold.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/top/detail_route.tcl flow/top/antenna_buffers.tcl $(TOP_SETUP) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/9_route: $(TOP)/9_detail.odb $(TOP_CTS_VIEWS) FORCE
-	+@$(STAMP) $@ flow/eco.tcl flow/top/route_layers.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
+	+@$(STAMP) $@ flow/eco.tcl flow/top/antenna_buffers.tcl flow/top/route_layers.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
 
 $(TOP)/stamps/10_final: $(TOP)/9_route.odb $(TOP_CTS_VIEWS) FORCE
 	+@$(STAMP) $@ flow/final.tcl flow/extraction.tcl $(TOP_SETUP) $(TOP_SDC) $(filter-out FORCE,$^)
