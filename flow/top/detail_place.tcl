@@ -14,8 +14,11 @@ estimate_parasitics -placement
 # 42). The case is lifted while the ports are buffered.
 puts "detail place: buffer_ports and repair_design"
 set resets [get_ports {rst_n axi_aresetn}]
+# The buffer is the lane's port buffer: by default buffer_ports took the delay cell
+# clkdlybuf4s15_1, which put 0.486 ns on tile_ready's way to u_tile_streamer.free_q, the
+# worst path of run top 43 after the routed-database repair.
 unset_case_analysis $resets
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 set_case_analysis 1 $resets
 foreach port {rst_n axi_aresetn} {
     set sinks [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
