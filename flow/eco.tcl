@@ -139,8 +139,11 @@ try {
     # Margins
     # The repair reads the same extraction as sign-off, so small margins cover the wires
     # that the ECO itself adds.
-    set slew_margin 10
-    set cap_margin 10
+    # At 10% the setup step of run top 43 left 14 pins over the slew limit on the routes of the
+    # nets that it changed (up to 0.557 ns), so the margins are 20% and the last step repairs
+    # slew and load again on the extracted routes of the steps before.
+    set slew_margin 20
+    set cap_margin 20
     # The setup margin covers the routes of the changed nets, which the repair estimates from
     # placement: on run top 42's routed database a repair to 0.000 ns estimated ended at
     # -0.159 ns on the extracted routes.
@@ -158,6 +161,10 @@ try {
         puts "eco: repair_timing -setup with a $setup_margin ns margin"
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     } else {
+        if {$step eq "hold_slow"} {
+            puts "eco: repair_design with $slew_margin% slew and $cap_margin% load margins"
+            repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        }
         puts "eco: repair_timing -hold with a $hold_margin ns margin"
         repair_timing -hold -hold_margin $hold_margin
     }
