@@ -9,11 +9,14 @@ source flow/top/views.tcl
 source flow/top/route_layers.tcl
 
 # Slew above which a tree net is split, under the SDC's 0.5 ns
-# The margin stands for the detailed routes and the antenna diodes that come after this
-# stage: at 0.4 ns, two south tree nets split here (clknet_4_5_0 and clknet_4_1_0 of
-# clock_registers) reached 0.66 and 0.64 ns on run top 42's extracted routes, with 19 and
-# 14 diodes on them.
-set split_slew 0.3
+# At 0.4 ns two south nets of the register tree split here (clknet_4_5_0 and clknet_4_1_0
+# of clock_registers) reached 0.66 and 0.64 ns on run top 42's extracted routes, with 19
+# and 14 diodes on them. At 0.3 ns (runs top 43 and 44) the first of them still reached
+# 0.533 ns, and splitting nets high in the tree (clknet_1_0_0 at 0.346 ns) delayed half
+# of it: the trim levelled the rest up to 5.66 ns on global routes instead of 5.06 ns,
+# the top's latest register came 6.025 ns after clk (limit 6.0 ns), and the later mean
+# arrival took 0.7 ns from tile_ready's input budget. So the threshold stays at 0.4 ns.
+set split_slew 0.4
 set lane_tolerance 0.04
 
 open_stage 8_global_route.odb slow
