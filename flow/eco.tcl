@@ -196,6 +196,11 @@ try {
     }
     detailed_placement
     check_placement -verbose
+    # The padding holds only while the cells are legalized: filler placement fills the
+    # clear sites, and the padding check after it failed on run top 44's ECO (DPL-0011)
+    if {[llength $moving]} {
+        set_placement_padding -instances [lmap name $moving { sta::find_instance $name }] -left 0 -right 0
+    }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Find the changed cells and the nets on their pins
@@ -312,6 +317,8 @@ try {
             if {[llength $buffers]} {
                 set_placement_padding -instances [lmap name $buffers { sta::find_instance $name }] -left 1 -right 1
                 detailed_placement
+                check_placement -verbose
+                set_placement_padding -instances [lmap name $buffers { sta::find_instance $name }] -left 0 -right 0
             }
             foreach inst $locked { $inst setPlacementStatus PLACED }
             remove_wires $buffer_nets
