@@ -593,3 +593,43 @@ not reach that check.
      - the flow of ``d880991``, the element table with one read
        multiplexer; 17,936 cells synthesized
      - `top_13_shared_read_port <top_13_shared_read_port.rst>`__
+   * - top 43
+     - ``tfm``
+     - routed and repaired database (no final views)
+     - -0.841 after detailed placement; -0.473 after the routed-guide
+       stage; -0.636 routed (extracted); -0.276 after the repair
+     - -55.884 after detailed placement; others not read
+     - +0.381 after the routed-guide stage; after the repair +0.214 at ss,
+       +0.048 at ff
+     - 0
+     - 22,110 after the first iteration, 0 after the eleventh; 0 nets over
+       the antenna ratio after one antenna buffer
+     - run top 42's placement with the reset ports buffered and the scan
+       stitching fixed; trim at 0.3 ns; the repair in the flow
+     - `top_14_burn_down <top_14_burn_down.rst>`__
+   * - top 44
+     - ``tfm``
+     - detailed route; the repair's setup step in a build clone
+     - -0.630 after detailed placement; -0.200 after the routed-guide
+       stage; -0.267 routed; -0.461 after the repair's setup step
+     - -29.193 after detailed placement; others not read
+     - not read after the repair
+     - 0
+     - 21,808 after the first iteration, 0 after the 26th
+     - as top 43 with buf_4 port buffers (not kept)
+     - `top_14_burn_down <top_14_burn_down.rst>`__
+   * - top 45
+     - ``tfm``
+     - GDS; ``signoff run --record`` of ``tfm`` and ``tfm_eco``
+     - -0.630 after detailed placement; +0.103 after the tree; -0.242 after
+       the routed-guide stage; -0.333 routed; +0.005 after the repair;
+       +0.137 worst in sign-off (all corners pass)
+     - -29.193 after detailed placement; 0 in sign-off
+     - -0.159 at ss and -0.031 at tt in sign-off on ``axi_phase``; ff passes
+     - 0 after every route
+     - 21,684 after the first iteration, 0 after the eleventh; 0 nets over
+       the antenna ratio after four antenna buffers; DRC and LVS pass in
+       sign-off
+     - the flow of ``e94ccf3``: split at 0.4 ns, buf_4 port buffers, the
+       repair with 20% slew margins; 6.395 mm2 die
+     - `top_14_burn_down <top_14_burn_down.rst>`__

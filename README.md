@@ -9,73 +9,54 @@ periods. The block is built in sky130hd at 100 MHz: a top level `tfm` with
 four instances of the hardened lane `tfm_lane`, four profile SRAMs and two
 tile SRAMs.
 
-<img src="runs/tfm_routed_top42.png" width="240" alt="routed top, run top 42">
+<img src="runs/tfm_routed_top45.png" width="240" alt="routed top, run top 45">
 
-The design is **not signed off**. The lane is: `signoff run
-signoff/tfm_lane.toml` gave SIGNOFF PASS on its routed database and GDS (lane
-6, rebuilt unchanged from a clean checkout as lanes 7 and 8, and judged again
-with the die-area goal in its limits as lane 9, and rebuilt on a new machine
-from the flow of `fbe668d` and signed off again with equal figures as lane
-10). The top's last
-full build on the 1.32:1 die (run top 8, picture `runs/tfm_routed.png`) gave
-SIGNOFF FAIL with antenna, slack, clocks and electrical failing
-(runs/top_05_rebuild.rst), and a probe of the later flow on the same
-floorplan (run top 10) is described in runs/top_06_clock_trim.rst. The first
-routed top on the specified 1.4:1 floorplan is run top 42 (the picture above),
-described below.
+The design is **not signed off**. The figures of this section and of the
+rows marked top 45 come from run top 45, the flow of commit `e94ccf3` (the
+README's later commits change records only), built in a build folder whose
+lane and kit came from earlier runs; no `make signoff` from a clean checkout
+has been run on this flow.
 
-The top's floorplan is the specified 1.4:1 with its control logic fenced into
-a full-width north strip: 2,133.48 x 2,997.44 um (1.405:1, 6.395 mm2) since
-commit `fb61436`, placed at a density of 0.40 since `f73d81e`. Runs top 18 to
-29 could not route it: the global route kept 42 to 210 gcells over capacity
-and the detailed router's count fell slowly (runs/top_09_north_routing.rst,
-runs/top_10_guides.rst). The overflow came from the router itself: the north
-strip's own margins were set through a region adjustment, and the router
-gives a region's first and last gcell rows and columns almost none of their
-met2 tracks, which put the overflow exactly where the north strip's wires
-turn into the column strips (runs/top_11_region_rows.rst). Since `04f2996`
-the margins (0.3 on met1, 0.2 on met2) hold for the whole die, and run top
-30, the flow of `8439ee8` built from a clean build folder, is the first
-1.4:1 top whose global-route and routed-guide stages end without overflow.
-Its detailed route fell from 60,822 violations to 19,128 in nine
-iterations, 95% of them in the north strip over the register file and the
-element table, at a rate too low to finish, and was stopped; margins that
-put more wire on met1 start higher, and higher ones overflow the global
-route (runs/top_11_region_rows.rst). The cause is the wiring of the element
-table in the 351 um strip: its east-west demand reaches 4 to 5 tracks per um,
-about as much as met1, met3 and met5 offer there and three times the lane's
-peak, and neither six other arrangements of the table's cells nor padding
-its registers (runs top 32 to 39) lowered the detailed router's count. With
-one of the table's two 64-to-1 read multiplexers taken out of the RTL, as a
-measurement only, the count after the second iteration fell from 42,308 to
-10,628 or 7,130 (runs top 40 and 41, runs/top_12_element_table.rst).
-So the table now has one read multiplexer that the distributor and AXI reads
-share (commit `d880991`; doc/plan.rst, Memories; review rows 35 to 43). Run
-top 42, the flow of `d880991`, synthesizes the top to 17,936 cells, and its
-detailed route ends with no violations after 14 iterations (22,261 after the
-first), in 23 minutes at 14 threads (runs/top_13_shared_read_port.rst). Its
-`signoff run` (not recorded) fails on setup (-0.328 ns), antennas (3 nets),
-slew on antenna diodes and one reset-synchronizer crossing. Its clock checks
-pass (the class failed only on run top 8's stale pending row, now removed),
-its levels and record checks fail because the lane's sign-off report predates
-the top's RTL change and the run was not recorded, and its other classes
-pass, DRC and LVS included. Rows of the table below that say
-"1.4:1 floorplan" come from run top 42, the other top rows from the 1.32:1
-die of runs top 8 and 10.
+- The lane: `signoff run signoff/tfm_lane.toml --record` gives SIGNOFF PASS
+  (lanes 6 to 10, and again on the same database after the top's RTL
+  change, with every recorded figure unchanged). The ECO lane (the invalid
+  flag in bit 15 of a delay, [doc/eco.rst](doc/eco.rst)) was rebuilt by
+  `make eco-lane` and `signoff run signoff/tfm_lane_eco.toml --record` gives
+  SIGNOFF PASS with unchanged figures.
+- The top, run top 45 (picture above, runs/top_14_burn_down.rst): the
+  specified 1.4:1 floorplan (2,133.48 x 2,997.44 um, 6.395 mm2), 17,936
+  cells, routed with no DRC violation and no net over the antenna ratio,
+  then repaired on its routed database (`make eco-top`, now in the path to
+  the final views). `signoff run signoff/tfm.toml --record`: SIGNOFF FAIL
+  with 26 classes passing (setup at every corner, crossings, antenna, DRC,
+  LVS, clocks, levels, IR, gate-level simulation, mutants among them); two
+  classes are open in `signoff/pending`: hold -0.159 ns at ss on
+  `axi_phase` to `axi_phase_q_reg`, and 9 pins up to 0.573 ns over the
+  0.5 ns slew limit at ss. Crossings and antenna failed only on their stale
+  pending rows, which are removed, so the next run should give SIGNOFF OPEN.
+- The top with four ECO lanes (`make eco-top-lanes`, the same top database
+  with the ECO lane's views and GDS): `signoff run signoff/tfm_eco.toml
+  --record` fails the same two classes, and its frozen check stops because
+  the start is the final layout itself (a `tool:` row; `scripts/eco_diff.tcl`
+  stands in and passes).
+- The project's own checks on run top 45: clock insertion and skew pass
+  (5.298 ns, lane 2.038 ns, skew 0.497 ns), scan shift passes through all
+  20 chains, flat timing fails on the same hold path (-0.212 ns slow) and
+  slew pins; the fast corner passes.
+
+How the top got here: runs top 18 to 41 found that the element table's two
+64-to-1 read multiplexers overfilled the north strip's wiring
+(runs/top_09_north_routing.rst to runs/top_12_element_table.rst); the table
+now has one shared read multiplexer (commit `d880991`, doc/plan.rst,
+Memories; review rows 35 to 43), and run top 42 was the first 1.4:1 top to
+route in detail (runs/top_13_shared_read_port.rst). Runs top 43 to 45 took
+its failing sign-off classes at their causes: scan stitching that kept a
+reset synchronizer's first stage off the lockup latches, buffers on the
+reset ports, buffers before macro inputs that diodes cannot protect, the
+repair on the routed database, and buf_4 port buffers.
 The RTL was frozen at `4d349de`; the shared read port of the element table is
-the one change since, with the detailed route as its reason.
-
-The late change, the invalid flag in bit 15 of a delay, is taken as an ECO
-([doc/eco.rst](doc/eco.rst)): patches in `eco/` for the RTL, model, cases and
-benches, and a scripted stage on the routed lane (`make eco-lane`). `signoff
-run signoff/tfm_lane_eco.toml --record` gave SIGNOFF PASS for the ECO lane
-(run lane ECO 1), and its final netlist passes scan shift. The top with four
-ECO lanes has its stage (`make eco-top-lanes`: the routed top with the ECO
-lane's GDS and views, since the patches leave the top's RTL alone) and its
-constraints (`constraints/tfm_eco.sdc`, without the case analysis on
-`res_delay[15]`), but it passes its function checks only, since the frozen
-top has no routed database on the 1.4:1 floorplan. Release 1.0 is not
-declared.
+the one change since, with the detailed route as its reason. Release 1.0 is
+not declared.
 
 ## Targets and results
 
@@ -90,7 +71,8 @@ runs/top_09_north_routing.rst names, top 24 with the global-route stage of
 changes that runs/top_10_guides.rst names), top 30 from that of `8439ee8`
 (top 31 with the change that its record names), tops 32 to 41 from that of
 `739b369` with the changes that runs/top_12_element_table.rst names, top 42
-from that of `d880991` (RTL included), lane 10
+from that of `d880991` (RTL included), top 45 from that of `e94ccf3`
+(runs top 43 and 44 with the changes that runs/top_14_burn_down.rst names), lane 10
 from that of `fbe668d`,
 and lane ECO 1 from the flow and patches of this README's commit.
 Rows marked "probe of top 10" come from the flow of `b573cba` with its antenna
@@ -105,6 +87,13 @@ netlists and extracted SPEFs.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
+| top setup and hold, routed, sign-off extraction, 1.4:1 floorplan, after the routed-database repair | no negative slack | setup passes at every corner in both modes (worst +0.137 ns); hold **-0.159 ns** at ss and **-0.031 ns** at tt on `axi_phase` to `axi_phase_q_reg`, ff passes | top 45, `signoff run --record` |
+| top slew and load, 1.4:1 floorplan | 0.5 ns (SDC), Liberty's load | **9 pins** over slew at ss (worst 0.573 ns at a profile-memory data input), none at tt or ff; none over load; every port buffered | top 45, `signoff run --record` |
+| top antennas, DRC, LVS, crossings, clocks, IR, levels, 1.4:1 floorplan | clean | pass (four antenna buffers before profile-memory inputs) | top 45, `signoff run --record` |
+| insertion from `clk`, inside a lane, skew across both levels | 6.0 ns, 3.5 ns, 0.7 ns | 5.298 ns, 2.038 ns, 0.497 ns at the slow corner; 1.998 ns, 0.778 ns, 0.190 ns at the fast | `scripts/clock_insertion.sh`, top 45 |
+| flat timing, both levels, both modes | no violation | setup +0.014 ns slow; hold **-0.212 ns** slow (`axi_phase`), +0.014 ns fast; **9 top pins** over slew at the slow corner; the fast corner passes | `scripts/flat_timing.sh`, top 45 |
+| scan shift through every chain | each chain's length as traced | passes; top chains 954 to 955 flops, lane chains 1,233 to 1,234 | `scripts/scan_shift.sh`, top 45 |
+| the top with four ECO lanes | SIGNOFF PASS | same hold and slew misses as the top; frozen check can't run on an unchanged top database (`tool:` row); `scripts/eco_diff.tcl` passes | top 45 with the ECO lanes, `signoff run --record` |
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
 | top setup and hold, routed, sign-off extraction | no negative slack | setup **-0.762 ns** (7 endpoints, func) and **-0.249 ns** (shift); hold **-0.002 ns** at one input-port endpoint | top 8, `signoff run` |
 | the same, 1.4:1 floorplan | no negative slack | setup **-0.328 ns** (25 endpoints, func, `table_read_q` to the job-field registers); shift and hold pass at both corners | top 42, `signoff run` without `--record` |
@@ -174,41 +163,26 @@ levels (the top's from the flow of run top 8), the first sign-off run of the top
 both routed levels: flat timing, clock insertion and skew, scan shift,
 four-state simulation and the IR-drop sum.
 
-Open, each with its figure in `signoff/pending` (run top 8) or above:
+Open, each with its figure in `signoff/pending` (run top 45) or above:
 
-- The top's sign-off on the 1.4:1 floorplan. Run top 42 (the element table
-  with one read multiplexer) is routed to GDS with no detailed-route
-  violations, and `signoff run` on it passes every class but four, each now
-  a row of `signoff/pending`: setup -0.328 ns in `func` on the new
-  table-read path, 3 nets over the antenna ratio, 86 antenna diodes over the
-  slew limit with the reset ports unbuffered, and the core reset
-  synchronizer's first stage feeding a scan lockup latch
-  (runs/top_13_shared_read_port.rst). DRC and LVS pass. The lane's
-  sign-off must run again for the levels check, since its report names the
-  top's changed RTL, and a recorded run from a clean checkout (`make
-  signoff`) is still to come.
+- The top's sign-off: hold on `axi_phase` to `axi_phase_q_reg` (-0.159 ns
+  at ss, -0.031 ns at tt; the port buffer is buf_4 since `7b2761a`, and the
+  routed-database repair's own check saw -0.022 ns and changed nothing; why
+  its figure and the sign-off's differ was not found) and 9 pins over the
+  slew limit at ss on profile-memory data inputs and nets that the repair
+  routed again. Both also fail flat timing and the ECO top's sign-off.
+- A `make signoff` from a clean checkout with `--record` on every level:
+  run top 45 reused the build folder's lane and kit, and started from run
+  top 44's tree and global route in a build clone.
+- The top with four ECO lanes: its frozen check (`tool:` row); the ECO
+  build's flat timing, insertion, scan shift and IR drop
+  (`scripts/signoff.sh`) were not run; the hand-off and release 1.0.
 - No bench run stops `axi_phase` during a table read, so the case of review
   row 35 (a read left waiting while `axi_clk` is stopped) rests on reasoning.
   Review row 43 (a table write in the AXI cycle of a start acceptance) is
   open in the specification. The bench's table-read frame checks the frame
   time against its limit only, so a hold of more than one cycle per read
   would pass it.
-- A build of the top from a clean checkout with the current flow (run top
-  42 reused the lane and kit of the build folder). The routed-database ECO
-  of the top (`make eco-top`), which could repair the last setup paths, stopped
-  on its first routed top in `repair_timing` (GRT-0703) and is not in the path
-  to the final views.
-- The top with four ECO lanes: its build (`make eco-top-lanes`, written and
-  checked only up to the test of the top's RTL), `signoff run
-  signoff/tfm_eco.toml`, and flat timing, clock insertion, scan shift and IR
-  drop with the ECO lanes (in `scripts/signoff.sh`, not yet run), and release
-  1.0.
-- Top antennas, slew, setup in `func` (`prof_valid` paths), hold on
-  `axi_phase`, and the clocks row of `signoff/pending`, all from runs top 8
-  and 10 on the 1.32:1 die. Since `ab3f382` both resets are held released in
-  `shift` by case analysis, since the chains shift with them released, so the
-  `rst_n` bypass (-0.249 ns in run top 8) is no longer timed there; no routed
-  top has been judged with it.
 - Routed detours: `scripts/route_detours.tcl` lists 18 nets of the probe of
   run top 10 routed over twice their pins' spanning tree (worst 3.46 times).
 - Sign-off of the top: only SIGNOFF PASS at every level counts.
@@ -250,12 +224,12 @@ pictures need xvfb.
 | `make place-top cts-top route-top final-top check-top` | the top stage by stage, with the lane's views |
 | `make handoff` (`handoff-frozen`, `handoff-lane`) | the hand-off folder `build/handoff` with its manifest: views of both levels, frozen and ECO (only the frozen levels, only the frozen lane), see [integration notes](doc/integration.rst) |
 | `scripts/flat_timing.sh`, `scripts/clock_insertion.sh` | flat timing and clock insertion across both levels |
-| `make eco-top` | repair on the routed top (`9_route.odb` to `9_eco.odb`, `flow/eco.tcl`): setup, slew and load at the slow corner, hold at the fast and then the slow corner; not in the path to the final views |
+| `make eco-top` | repair on the routed top (`9_detail.odb` to `9_route.odb`, `flow/eco.tcl`): setup, slew and load at the slow corner, hold at the fast and then the slow corner, each routing its changed nets again in detail; in the path to the final views |
 | `make eco-src`, `make eco-test` | the patched copy of the sources in `build/eco/src`, and its cases, testbenches and function sign-off at both levels |
 | `make eco-top-lanes` | the routed top with the ECO lanes in `build/tfm_eco`: the top's RTL checked unchanged by the patches, its database, netlists and parasitics copied, its GDS streamed with the ECO lane's, and its comparison with the routed top |
 | `make eco-lane` | the RTL patches of `eco/` taken as an ECO on the routed lane, `build/tfm_lane/10_final.odb` to `build/tfm_lane_eco` with GDS, SPEF, views and a comparison that stops on a moved pin, grid shape or cell ([runs/lane_eco_diff.rst](runs/lane_eco_diff.rst)) |
 | `make check-top`, `scripts/route_detours.tcl` | the floorplan check of the placed top, the list of nets routed over twice their pins' spanning tree |
-| `ROUTE_RESUME=9_route_main` (or `9_route_round1`) with the command of `9_route` in `flow/top.mk` | the top's detailed-route stage from its database after the main route or the antenna round |
+| `ROUTE_RESUME=9_route_main` (or `9_route_round1`) with the command of `9_detail` in `flow/top.mk` | the top's detailed-route stage from its database after the main route or the antenna round |
 | `scripts/scan_shift.sh`, `scripts/xprop.sh`, `scripts/ir_drop.sh` | scan shift, four-state simulation, IR-drop sum |
 | `scripts/run_bench.sh`, `scripts/run_lane_tb.sh` | the top-level testbench, the lane testbench at three sizes |
 | `python3 model/gen_cases.py` | writes the testbench's cases in `tests/cases/` |
