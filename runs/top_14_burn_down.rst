@@ -214,4 +214,18 @@ The project's own checks on the same build: clock insertion and skew PASS
 (5.298 ns from ``clk``, lane 2.038 ns, skew 0.497 ns at the slow corner;
 1.998 ns, 0.778 ns and 0.190 ns at the fast corner); flat timing FAIL (setup
 +0.014 ns and hold -0.212 ns at the slow corner on ``axi_phase``, 9 top slew
-pins; the fast corner passes); scan shift PASS.
+pins; the fast corner passes); scan shift PASS (the top's chains 954 to 955
+flops, the lanes' 1,233 to 1,234); IR-drop sum PASS at workload activity
+(VPWR 0.525%, VGND 0.507% against 3%, the same figures as run top 42's);
+four-state simulation PASS; ``make check-top`` PASS (48 checks); route
+detours FAIL (8 nets routed more than twice their pins' tree, worst 2.23
+times, not looked into).
+
+One more attempt at the hold miss, not kept: in the repair's last step, a port
+path that runs through the port's buffer alone and still misses hold gets a
+delay cell (dlygate4sd3_1) for that buffer. Run by hand on run top 45's
+9_eco_hold.odb, it swapped ``axi_phase``'s buffer (its only load is
+``axi_phase_q_reg``) and raised the estimated hold to +0.129 ns, but the
+estimated worst setup fell to -0.501 ns; the step was stopped before it
+wrote its database, and the change was taken back. Which path that setup
+figure belongs to was not read.

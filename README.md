@@ -93,6 +93,7 @@ netlists and extracted SPEFs.
 | insertion from `clk`, inside a lane, skew across both levels | 6.0 ns, 3.5 ns, 0.7 ns | 5.298 ns, 2.038 ns, 0.497 ns at the slow corner; 1.998 ns, 0.778 ns, 0.190 ns at the fast | `scripts/clock_insertion.sh`, top 45 |
 | flat timing, both levels, both modes | no violation | setup +0.014 ns slow; hold **-0.212 ns** slow (`axi_phase`), +0.014 ns fast; **9 top pins** over slew at the slow corner; the fast corner passes | `scripts/flat_timing.sh`, top 45 |
 | scan shift through every chain | each chain's length as traced | passes; top chains 954 to 955 flops, lane chains 1,233 to 1,234 | `scripts/scan_shift.sh`, top 45 |
+| IR drop, top plus lane, workload activity | 3% (2.0% top, 1.0% lane) | 0.525% VPWR, 0.507% VGND | `scripts/ir_drop.sh`, top 45 |
 | the top with four ECO lanes | SIGNOFF PASS | same hold and slew misses as the top; frozen check can't run on an unchanged top database (`tool:` row); `scripts/eco_diff.tcl` passes | top 45 with the ECO lanes, `signoff run --record` |
 | lane setup and hold, routed, sign-off extraction | no negative slack | setup +0.014 ns, hold +0.060 ns, both modes | lane 6, `signoff run` |
 | top setup and hold, routed, sign-off extraction | no negative slack | setup **-0.762 ns** (7 endpoints, func) and **-0.249 ns** (shift); hold **-0.002 ns** at one input-port endpoint | top 8, `signoff run` |
@@ -183,8 +184,9 @@ Open, each with its figure in `signoff/pending` (run top 45) or above:
   open in the specification. The bench's table-read frame checks the frame
   time against its limit only, so a hold of more than one cycle per read
   would pass it.
-- Routed detours: `scripts/route_detours.tcl` lists 18 nets of the probe of
-  run top 10 routed over twice their pins' spanning tree (worst 3.46 times).
+- Routed detours: `scripts/route_detours.tcl` lists 8 nets of run top 45
+  routed over twice their pins' spanning tree (worst 2.23 times, 442.6 um of
+  tree and 986.8 um of wire); not looked into.
 - Sign-off of the top: only SIGNOFF PASS at every level counts.
 
 Five mutants of the top's draw survive. The zero test in the lane's sign stage
