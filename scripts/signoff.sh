@@ -5,19 +5,26 @@ set -uo pipefail
 
 mkdir -p build/logs
 failed=()
+open=()
 passed=()
 
 # Run one check, keeping its output in build/logs
+# The sign-off command exits 0 on SIGNOFF OPEN as well, so its runs pass only on SIGNOFF PASS.
 check() {
     local name=$1
     shift
     echo "signoff: $name"
-    if "$@" > "build/logs/signoff_$name.log" 2>&1; then
+    local log="build/logs/signoff_$name.log"
+    if ! "$@" > "$log" 2>&1; then
+        failed+=("$name")
+    elif [ "$1" != signoff ] || tail -n 1 "$log" | grep -q '^SIGNOFF PASS'; then
         passed+=("$name")
+    elif tail -n 1 "$log" | grep -q '^SIGNOFF OPEN'; then
+        open+=("$name")
     else
         failed+=("$name")
     fi
-    tail -n 3 "build/logs/signoff_$name.log"
+    tail -n 3 "$log"
 }
 
 # The sign-off command, the lane first since the top reads its run, then the ECO builds
@@ -46,5 +53,5 @@ check eco_scan_shift env SCAN_BUILD=build/scan_sim_eco LANE_NETLIST=build/tfm_la
     TOP_NETLIST=build/tfm_eco/10_final.v scripts/scan_shift.sh
 check eco_ir_drop env IR_OUT=build/tfm_eco/ir_drop scripts/ir_drop.sh build/tfm_lane_eco/10_final.odb build/tfm_eco/10_final.odb
 
-echo "signoff: ${#passed[@]} passed (${passed[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"
-[ ${#failed[@]} -eq 0 ]
+echo "signoff: ${#passed[@]} passed (${passed[*]:-none}), ${#open[@]} open (${open[*]:-none}), ${#failed[@]} failed (${failed[*]:-none})"
+[ ${#failed[@]} -eq 0 ] && [ ${#open[@]} -eq 0 ]
