@@ -112,16 +112,18 @@ The top with four ECO lanes is built by ``make eco-top-lanes``: the late
 change leaves the top's RTL and routed database unchanged, so the stage
 copies the routed top, streams its GDS with the ECO lane's and compares it
 with the routed top (``scripts/eco_diff.tcl``: 0 cells and 0 nets changed in
-run top 47). ``signoff run signoff/tfm_eco.toml --record`` on run top 47
-passes every class but frozen, whose check stops because its start database
-is the final layout itself; that item is open in ``signoff/pending`` with a
-``tool:`` reason, so the ECO top is not signed off. On the same build,
+runs top 47 and 48). ``signoff run signoff/tfm_eco.toml --record`` on the
+release build (run top 48) passes every class but frozen, whose check stops
+because its start database is the final layout itself. That item is open in
+``signoff/pending`` with a ``tool:`` reason, so the ECO top is not signed
+off, and ``signoff run --release`` fails on it. On the same build,
 scripts/signoff.sh ran flat timing, clock insertion, scan shift and the
 IR-drop sum with the four ECO lanes, and all four pass: flat timing in
 both modes at both corners (slow: setup +0.009 ns, hold +0.100 ns; fast:
 hold +0.050 ns; no slew, load or fanout violation), insertion 5.305 ns (lane
 2.045 ns) and skew 0.497 ns at the slow corner, scan shift through every
-chain, and an IR drop of 0.525% on VPWR and 0.507% on VGND.
+chain, and an IR drop of 0.525% on VPWR and 0.507% on VGND. The ECO lane
+passes sign-off with ``--release`` as well.
 
 The lane ECO stage's path that takes a removed register off its chain has never run, since
 this patch removes none, and no new register needed timing repair. Sign-off's

@@ -661,3 +661,18 @@ not reach that check.
      - SIGNOFF PASS ``tfm_lane``, ``tfm``, ``tfm_lane_eco``; SIGNOFF OPEN
        ``tfm_eco`` (frozen, ``tool:`` row)
      - `top_15_extracted_repair <top_15_extracted_repair.rst>`__
+   * - lane 12, top 48
+     - ``tfm_lane``, ``tfm``
+     - ``make signoff`` of ``af6f763`` in a fresh clone with an empty build
+       folder, then ``make handoff``; ``signoff run --record`` and
+       ``--release`` on all four configurations
+     - lane +0.014, top +0.151 (sign-off)
+     - 0
+     - lane +0.060, top +0.048 (sign-off)
+     - 0
+     - 0; DRC and LVS pass at both levels
+     - dies 677,710 um2 (lane) and 6.395 mm2 (top); SIGNOFF PASS
+       ``tfm_lane``, ``tfm``, ``tfm_lane_eco`` (also with ``--release``);
+       SIGNOFF OPEN ``tfm_eco`` (frozen, ``tool:`` row), FAIL with
+       ``--release``
+     - `top_16_release <top_16_release.rst>`__
