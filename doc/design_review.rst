@@ -384,8 +384,9 @@ figures.
        cycle can miss its context's slot on a lane's 13-slot issue wheel, and a
        cycle model of the plan gave 5 cycles for one read.
      - moderate
-     - The figure is removed. The documents say that a read can lengthen a
-       frame by a few cycles.
+     - The figure is removed. The interface bounds the cost for a whole frame
+       instead: with ``tile_ready`` held high, table reads at any rate make a
+       frame end at most 18 cycles later.
      - Bench run ``test=registers`` (its table reads).
    * - 37
      - "The frame-time limit applies to frames without table reads" narrows a
@@ -438,5 +439,8 @@ figures.
        file sees, and the documents don't say which. This predates the shared
        port.
      - minor
-     - None yet. Open.
-     - None.
+     - Such a write is answered OKAY and applied. The frame keeps the
+       settings copied at the acceptance and uses the new table word in every
+       delay, since the distributor issues its first job after ``seq_ack``.
+     - Reasoning only. No bench run takes a write at that edge; listed in the
+       README.

@@ -172,12 +172,20 @@ the following hold:
 - the settings are valid (``STATUS.SETTINGS_INVALID`` is 0).
 
 In the cycle after the acceptance, ``seq_ack`` is high for one cycle and
-``seq_busy`` rises. The settings are copied at the acceptance. ``seq_start``
+``seq_busy`` rises. The settings are copied at the acceptance. A settings or
+table write taken at the AXI edge that ends the acceptance cycle is answered
+OKAY and applied. The frame keeps the settings copied at the acceptance and
+uses the new table word in every delay. ``seq_start``
 may still be high in the ``seq_ack`` cycle; it is ignored while a frame runs.
 A start that is requested while no frame runs and is not accepted is refused:
 it stays pending, and ``STATUS.START_REFUSED`` is set. The frame ends when the
 last beat of its last tile is transferred. In the next cycle ``seq_done`` is
 high for one cycle and ``seq_busy`` falls.
+
+The frame time is counted from the cycle of ``seq_ack`` to the cycle of the
+last tile beat, both included. With ``tile_ready`` held high, a frame of N
+delays takes at most 2N + 1,232 cycles, so a frame of 256 pixels by 64
+elements takes at most 34,000. The plan derives the bound under Throughput.
 
 Profile stream
 --------------
@@ -187,7 +195,8 @@ A profile is 256 beats, sample 0 first, with ``prof_last`` on beat 256.
 falls in the cycle after a start is accepted and rises in the cycle after the
 frame ends. A frame cannot start in a cycle in which a beat is accepted, so
 when a start and the first beat of a load meet in one cycle, the beat is
-accepted and the start waits.
+accepted and the start waits. The outcome of a beat is seen in STATUS and by
+the start conditions from the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +213,8 @@ accepted and the start waits.
      - ``LOADING`` falls; the profile stays invalid
    * - beats after beat 256 without ``prof_last``
      - accepted and discarded; the profile stays invalid
+   * - ``prof_last`` on a beat after beat 256
+     - ``LOADING`` falls; the profile stays invalid
    * - core reset
      - ``PROFILE_VALID`` and ``LOADING`` fall; the next accepted beat starts a new load at address 0
 
@@ -219,8 +230,9 @@ a frame holds ``N mod 1024`` delays when that is not zero, and is sent as
 beat are 0. That half-word is padding, not a delay, and its bit 15 means
 nothing. ``tile_last`` is high on the last beat of every tile. Once
 ``tile_valid`` is high, it stays high with ``tile_data`` and ``tile_last``
-unchanged until the beat is transferred. With ``tile_ready`` held high, a
-tile's beats leave in consecutive cycles.
+unchanged until the beat is transferred. From a tile's first beat to its
+last, ``tile_valid`` stays high, so its beats leave in every cycle in which
+``tile_ready`` is high.
 
 Each delay is a 16-bit half-word:
 
@@ -364,7 +376,9 @@ STATUS fields:
 Writes to STATUS clear each W1C bit written with 1 and change nothing else.
 The clear reaches the core one to two cycles after the write is taken. When an
 event that sets the bit and the clear meet in one cycle, the event wins.
-FRAMES counts up in the cycle after ``seq_done``.
+FRAMES counts up in the cycle after ``seq_done``. SETTINGS_INVALID follows a
+settings write from the next core cycle, in STATUS and in the start
+conditions.
 
 Responses
 ~~~~~~~~~
@@ -387,8 +401,10 @@ Responses
    * - any access to an address that is not listed or not a multiple of 4
      - SLVERR; a read returns 0 and a write changes nothing
 
-"While a frame runs" means ``STATUS.BUSY`` as the register file sees it in the
-AXI cycle of the write handshake.
+The register file reads the core's registers at the AXI edge that takes an
+access. "While a frame runs" means that BUSY is 1 in the last core cycle of the
+AXI cycle in which the write is taken, and a read returns STATUS and FRAMES as
+they stand in the last core cycle of the AXI cycle in which it is taken.
 
 Handshakes
 ~~~~~~~~~~
@@ -412,8 +428,8 @@ address changes before the handshake, the read's data and response are
 undefined, and nothing else changes. A read of ELEMENT[e] borrows the table's
 read port from the job distributor for the first core cycle of the AXI cycle
 in which it is taken. Reads of the table during a frame never change a delay.
-They are seen at the ports only as a frame that can end a few cycles later,
-still within the frame-time limit at any rate of reads.
+With ``tile_ready`` held high, table reads at any rate make a frame end at
+most 18 cycles later than without them.
 
 Resets
 ------
@@ -539,7 +555,7 @@ at the pin.
    * - ``cfg_s1``, ``cfg_s2``, ``cfg_s1sq``, ``cfg_s2sq``
      - in
      - 16 each
-     - the frame's slownesses, constant during a frame
+     - the frame's slownesses; they must hold from the cycle of the frame's first ``job_valid`` until its last ``res_valid``
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -552,8 +568,13 @@ at the pin.
 The lane takes a job in each cycle in which ``job_valid`` is high at its pin
 register, and the top sends a job only while it holds a credit for that lane
 (8 after reset). The lane sends a result only while it holds a credit (4 after
-reset). Results leave in the order the finish unit completes them, which is
+reset). A credit may return in any cycle after the result that it frees.
+Results leave in the order the finish unit completes them, which is
 not the order of the jobs; the tile slot and offset identify each.
+
+The lane registers ``rst_n`` at its pin. ``job_credit``, ``fetch_read`` and
+``res_valid`` are low from the second cycle after ``rst_n`` falls at the pin,
+and jobs and credits are taken from the cycle after it rises.
 
 A profile read takes three cycles at the lane pins: ``fetch_addr`` and
 ``fetch_read`` leave a register at the start of cycle 1, the memory latches
