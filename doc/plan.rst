@@ -216,8 +216,20 @@ rounding. For s1 + s2 below 1 sample per unit (any wedge and part slower than
 The bisection works on 12-bit projections, so near the refraction point the
 sign can be wrong and the search can end one or two samples from the best
 sample. The travel time is stationary at the refraction point (Fermat's
-principle), so such a sample costs little. The reference model compares the
-delay with the minimum over all 256 samples of the exact travel time.
+principle), so the cost of such a sample grows with the square of the sample
+spacing and falls as the legs grow. In 1,600,000 random geometries with
+samples at most 0.25 mm apart and the best sample at least three samples from
+either end of the profile, the delay exceeded the exact minimum over the
+profile by at most 1.05 samples where both legs were at least 10 mm, and by at
+most 1.36 samples where both were at least 4 mm
+(``model/accuracy.py --random 1600000``). The profiles are tilted by up to 20
+degrees at their centre, with radii of curvature of at least 100 mm, the elements lie 2 to
+60 mm above the profile and the pixels 1 to 100 mm below it, and the
+velocities are 1.45 to 2.75 mm/us in the wedge and 2.0 to 6.4 mm/us in the
+part. These figures are sampled, not proven: the largest excess at 10 mm grew
+from 0.96 to 1.05 samples when the number of geometries was doubled. The
+reference model compares the delay with the minimum over all 256 samples of
+the exact travel time.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +345,7 @@ arbitration.
 Each wide product leaves carry-save rows in its first stage and is added in the
 stage after it, so that no stage holds both a multiplier tree and a long
 carry-propagate adder. The slowness digits are recoded one cycle ahead, which
-is safe because ``cfg_`` is constant during a frame.
+is safe because ``cfg_`` holds from a frame's first job to its last result.
 
 The loop is 13 stages, one below the limit of 14. Write-back is in S12 and a
 context's next slot comes W >= 13 cycles after its last, so no bypass is
@@ -375,14 +387,22 @@ lane's one result every 8 cycles.
 Throughput
 ~~~~~~~~~~
 
-A frame of 256 pixels by 64 elements is 16,384 delays of 8 probes each. Four
-lanes issue four probes per cycle, so the steady state is one delay every two
-cycles, 32,768 cycles. Filling the 52 contexts of four lanes adds about 52 cycles, the loop and
-the finish unit about 35, and the last tile, whose words complete out of order
-and can only leave once it is full, 512 cycles. The estimate is about 33,400
-cycles against the limit of 34,000. The frame time is counted from the start
-handshake to the last tile beat with ``tile_ready`` held high, and printed by
-the workload run of the testbench as ``FIGURE frame_cycles N``.
+Every delay takes 8 probes, and four lanes issue four probes per cycle, so the
+steady state is one delay every two cycles, 32,768 cycles for 256 pixels by
+64 elements (16,384 delays). Once the lanes are full, the
+distributor keeps every job queue supplied (it can issue one job per cycle
+against the two cycles per job of four lanes), so every slot of every lane
+issues a probe, and N delays take 2N cycles. A lane's contexts start about 4
+cycles apart while the lanes fill, and its jobs need not divide by its 13
+contexts, so some contexts are idle in the last round. Together these add up
+to about 100 cycles. The links, the finish unit, the tile writer and the
+streamer add about 40 cycles. The last tile's words complete out of order, so
+it leaves only when it is complete, and after the tile before it, which adds
+up to 512 beats. That is about 650 cycles over 2N. The bound that
+`interface <interface.rst>`__ gives under Frame sequencer, which is the
+specification's 34,000 cycles at 256 x 64, leaves about 580 cycles of margin.
+The workload run of the testbench prints the frame time as
+``FIGURE frame_cycles N`` (33,418 cycles, 2N + 650).
 
 Memories
 ~~~~~~~~
@@ -418,12 +438,11 @@ While the phase alternates, a read of the table takes one core cycle from the
 distributor. The distributor issues at most one job per core cycle, to the
 next lane in turn that has a credit, and reads are taken at most in every other
 AXI cycle, so under continuous table reads it keeps three of every four core
-cycles against the one in two at which the four lanes take jobs. A job held
-for one cycle can still miss its context's slot on a lane's issue wheel and
-arrive several cycles later, so a read can lengthen a frame by a few cycles,
-and the frame-time limit holds with table reads at any rate. The testbench
-measures a workload frame under continuous table reads against it. When
-``axi_clk`` stops, the core register stays low, so a read left waiting never
+cycles against the one in two at which the four lanes take jobs. With
+``tile_ready`` held high, reads therefore delay jobs only while the lanes fill
+at the start of a frame, where the first 52 jobs leave within 70 cycles
+instead of 52. That is the bound that `interface <interface.rst>`__ gives
+under Handshakes. When ``axi_clk`` stops, the core register stays low, so a read left waiting never
 holds the distributor. While the phase does not alternate, a table read can
 return a wrong word, as other AXI timing is then not met either.
 
