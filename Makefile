@@ -18,7 +18,7 @@ STAMP = scripts/stamp.sh
 .PHONY: all test setup synth-lane floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane \
 	check-lane ci-lane signoff FORCE
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views: GDS, netlists, SPEF and SDC of both levels, LEF and Liberty of the lane
 all: final-lane abstract-lane
 
 # The project's test suite, which CI runs

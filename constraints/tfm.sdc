@@ -130,10 +130,10 @@ set resets [get_ports {rst_n axi_aresetn}]
 set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# The chains shift with both resets released. scan_mode takes each reset around its
-# synchronizer to the registers' reset logic, so a reset asserted while shifting would clear
-# the chains. The flow mode holds them too, because in func the ports reach only their
-# synchronizers, and the bypass that scan_mode opens is never timed with a reset moving.
+# Hold both resets released while the chains shift. Every register then takes its scan input,
+# so the reset ports reach no captured pin and need no timing. The flow mode holds them too,
+# because in func the ports reach only their synchronizers, and the bypass that scan_mode opens
+# is never timed with a reset moving.
 if {$mode in {shift flow}} {
     set_case_analysis 1 $resets
 }

@@ -12,12 +12,10 @@ derived in `plan <plan.rst>`__. Measured figures name the run in
 Outline
 -------
 
-The top is 2,133.48 x 2,997.44 um (1.4050:1, 6.395 mm2) in the floorplan of
-commit ``fb61436``, with core margins of 4.6 um on the east and west sides and
-5.44 um at the north and south. This floorplan has been placed and routed
-globally (runs top 16 to 18), but it has not yet been routed in detail
-without violations, so the outline can still change.
-The last top routed in detail (run top 8) was 2,173.50 x 2,864.16 um.
+The top is 2,133.48 x 2,997.44 um (1.4050:1, 6.395 mm2), with core margins
+of 4.6 um on the east and west sides and 5.44 um at the north and south. The
+outline is final. The release build (run top 48) routed the top on it and
+passed the top's sign-off.
 
 The lane is 642.16 x 1,055.36 um (384 rows of 2.72 um), and its outline is
 frozen. The west lanes (``u_lane0``, ``u_lane2``) are placed R0 and the east
@@ -130,24 +128,16 @@ corner.
 
    * - figure (slow corner)
      - limit
-     - run top 8 (1.32:1 die)
-     - run top 10, probe
-     - 1.4:1 floorplan
+     - run top 48
    * - insertion from ``clk``
      - 6.0 ns
-     - 5.156 ns
-     - 5.119 ns
-     - not measured
+     - 5.305 ns
    * - insertion inside a lane
      - 3.5 ns
-     - 2.042 ns
-     - not recorded
-     - not measured
+     - 2.039 ns
    * - skew across both levels
      - 0.7 ns
-     - 1.532 ns, missed
-     - 0.607 ns
-     - not measured
+     - 0.505 ns
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The surface tracker and the beamformer exchange data with the block
@@ -164,11 +154,14 @@ and ``axi_aresetn`` for at least 4 AXI cycles. A core reset truncates a tile
 stream in the middle of a tile, so the beamformer must be reset with the core.
 
 The constraints launch each reset from its clock with no input delay and hold
-it to a 10 ns maximum delay from the port, with no hold check. In
-``scan_mode`` the synchronizers are bypassed and ``rst_n`` reaches the top's
-registers directly, and the same 10 ns holds there. The reset path missed it
-in ``shift`` in the last routed runs (-0.370 ns in the flat timing of run
-top 8).
+it to a 10 ns maximum delay from the port, with no hold check. In ``shift``
+they hold both reset ports at 1, so no reset path is timed there. While the
+chains shift, every register takes its scan input and the resets reach no
+captured pin, so a tester may hold them at either level during shift. In
+``scan_mode`` the synchronizers are bypassed and the resets reach the
+registers' synchronous reset logic directly, a path that neither mode times,
+so change a reset in ``scan_mode`` only while ``scan_en`` is 1 or ``clk`` is
+stopped.
 
 Port timing
 -----------
@@ -246,14 +239,12 @@ where it passes between ``axi_clk`` and ``clk`` flops.
      - 1,233, 1,234, 1,234, 1,234 (4,935 in all)
      - ``build/tfm_lane/scan_chains.txt`` of the frozen lane
    * - top, chains 0 to 3
-     - 952 to 953
-     - run top 5, global-routed top
-   * - top, 1.4:1 floorplan
-     - not measured
-     -
+     - 954 to 955
+     - ``scripts/scan_shift.sh`` on the routed top, run top 47
 
 Every chain of both levels shifted its traced length in
-``scripts/scan_shift.sh`` on the routed netlists of run top 8.
+``scripts/scan_shift.sh`` on the routed netlists of the release build (run
+top 48), frozen and with the ECO lanes.
 
 Power
 -----
@@ -281,20 +272,16 @@ The specification allows a static drop of 3% on each rail (54 mV), shared as
      - run
    * - top plus lane, ``VPWR``
      - 3%
-     - 0.591%, activity 0.2 assumed
-     - top 8 (1.32:1 die)
+     - 0.525% at workload activity
+     - top 48
    * - top plus lane, ``VGND``
      - 3%
-     - 0.588%, activity 0.2 assumed
-     - top 8 (1.32:1 die)
+     - 0.507% at workload activity
+     - top 48
    * - inside a lane
      - 1.0%
-     - passes, 54.9 mW at the workload
-     - lane 6, sign-off
-   * - top plus lane, 1.4:1 floorplan
-     - 3%
-     - not measured
-     -
+     - passes, 54.91 mW at the workload
+     - lane 12 (with top 48), sign-off
 
 Views and corners
 -----------------
