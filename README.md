@@ -24,7 +24,10 @@ late change leaves the top's routed database unchanged), and the project's
 route-detour check fails on 7 nets. Both stand in `signoff/pending` with
 their figures and causes. The later commits change `scripts/signoff.sh`'s
 summary (`7fd672a`: a SIGNOFF OPEN verdict now counts as open, not passed),
-records and documents only.
+the comment that gives the reason for holding both resets in `shift` in
+`constraints/tfm.sdc` (no constraint changed, but the file is an input of the
+top's flow stages), the random-geometry mode of `model/accuracy.py`, records
+and documents only.
 
 | configuration | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -125,12 +128,16 @@ Open:
 - The repair's slew step leaves the tree net `clknet_4_5_0` to the tree. It
   read 0.497 to 0.505 ns from one route to the next in run top 46 and passes
   in runs top 47 and 48 (no pin over the limit), with no margin.
-- No bench run stops `axi_phase` during a table read, so the case of review
-  row 35 (a read left waiting while `axi_clk` is stopped) rests on reasoning.
-  Review row 43 (a table write in the AXI cycle of a start acceptance) is
-  open in the specification. The bench's table-read frame checks the frame
-  time against its limit only, so a hold of more than one cycle per read
-  would pass it.
+- No bench run stops `axi_phase` during a table read or takes a write at the
+  AXI edge that ends a start acceptance, so review rows 35 (a read left
+  waiting while `axi_clk` is stopped) and 43 rest on reasoning. The bench's
+  table-read frame takes a read in about every third AXI cycle, not every
+  other, and checks the frame time against the 34,000-cycle limit only, not
+  against the bound of 18 extra cycles, so a hold of more than one cycle per
+  read would pass it. No bench frame is checked against the frame-time bound
+  of 2N + 1,232 cycles, except the workload frame against 34,000.
+- The delay's excess over the exact minimum for random geometries
+  (doc/plan.rst, Accuracy) is a sampled figure, not a proven bound.
 
 Five mutants of the top's draw survive. The zero test in the lane's sign stage
 (rtl/tfm_lane_probe.sv:611) changes only where the less-than test already
@@ -168,7 +175,7 @@ pictures need xvfb.
 | command | what it does |
 |---|---|
 | `make test` | the test suite that CI runs (about 15 minutes on 15 cores) |
-| `make` | both levels from synthesis to GDS, with the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/` |
+| `make` | both levels from synthesis to GDS, with the hand-off views (GDS, netlists, SPEF and SDC of both levels, LEF and Liberty of the lane) under `build/` |
 | `make signoff` | `make` and the ECO builds, then `signoff run --record` on both levels, frozen and ECO, and the project's own checks on both builds (hours) |
 | `make place-lane cts-lane route-lane final-lane abstract-lane` | the lane stage by stage |
 | `make place-top cts-top route-top final-top check-top` | the top stage by stage, with the lane's views |
