@@ -222,7 +222,7 @@ samples at most 0.25 mm apart and the best sample at least three samples from
 either end of the profile, the delay exceeded the exact minimum over the
 profile by at most 1.05 samples where both legs were at least 10 mm, and by at
 most 1.36 samples where both were at least 4 mm
-(``model/accuracy.py --random 1600000``). The profiles are tilted by up to 20
+(``model/accuracy_random.py 1600000``). The profiles are tilted by up to 20
 degrees at their centre, with radii of curvature of at least 100 mm, the elements lie 2 to
 60 mm above the profile and the pixels 1 to 100 mm below it, and the
 velocities are 1.45 to 2.75 mm/us in the wedge and 2.0 to 6.4 mm/us in the

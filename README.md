@@ -26,8 +26,8 @@ their figures and causes. The later commits change `scripts/signoff.sh`'s
 summary (`7fd672a`: a SIGNOFF OPEN verdict now counts as open, not passed),
 the comment that gives the reason for holding both resets in `shift` in
 `constraints/tfm.sdc` (no constraint changed, but the file is an input of the
-top's flow stages), the random-geometry mode of `model/accuracy.py`, records
-and documents only.
+top's flow stages), a new script `model/accuracy_random.py`, records and
+documents only.
 
 | configuration | `signoff run --record` | `signoff run --release` |
 |---|---|---|
