@@ -175,8 +175,8 @@ In the cycle after the acceptance, ``seq_ack`` is high for one cycle and
 ``seq_busy`` rises. The settings are copied at the acceptance. A settings or
 table write taken at the AXI edge that ends the acceptance cycle is answered
 OKAY and applied. The frame keeps the settings copied at the acceptance and
-uses the new table word in every delay. ``seq_start``
-may still be high in the ``seq_ack`` cycle; it is ignored while a frame runs.
+uses the new table word in every delay. ``seq_start`` may still be high in
+the ``seq_ack`` cycle; it is ignored while a frame runs.
 A start that is requested while no frame runs and is not accepted is refused:
 it stays pending, and ``STATUS.START_REFUSED`` is set. The frame ends when the
 last beat of its last tile is transferred. In the next cycle ``seq_done`` is
