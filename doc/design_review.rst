@@ -305,8 +305,8 @@ changed documents alone, before the change was laid out.
        f >= 0, so the delay is invalid although the residual changes sign at
        samples 14 and 15.
      - serious
-     - The plan states that the residual rises only on a gently curved
-       profile, that on a waving one the bisection ends at one of the sign
+     - The plan states the condition under which the residual rises along
+       the profile, that where it fails the bisection ends at one of the sign
        changes, and that the flag means that no probed sample changed sign.
      - Cases ``wave100`` (final bracket [94, 95), valid) and ``wave250``
        (final bracket [0, 1), invalid).

@@ -48,17 +48,30 @@ wedge with c1 = 2.33 mm/us gives s1 = 100 / 2.33 / 128 = 0.3353 samples per
 unit, written as round(0.3353 x 65,536) = 21,974. The squares are computed
 from the written values, ``s1sq = round(s1 * s1 / 65,536)``, here 7,368.
 
-The profile must be sampled in the direction of increasing x, with the
-tangent of every sample pointing towards the next sample, and every element
-must lie above the profile (on the wedge side) and every pixel below it. On a
-profile that curves gently against the legs, the residual below then rises
-along the profile and changes sign once. A profile that waves can change sign
-several times, and the bisection then ends at one of the sign changes, which
-need not be the sample with the shortest travel time. Every leg component
-must fit 16 bits (the geometry fits a window of 256 mm), and every leg must be
-shorter than 256 mm so that its 12-bit projections do not saturate. Outside
-these rules the block still produces a delay, exactly as specified below, but
-it has no physical meaning.
+The profile must be sampled in the direction of increasing x, with the tangent
+of every sample pointing towards the next sample, and every element must lie
+above the profile (on the wedge side) and every pixel below it. Every leg
+component must fit 16 bits (the geometry fits a window of 256 mm), and every
+leg must be shorter than 256 mm so that its 12-bit projections do not
+saturate. Outside these rules the block still produces a delay, exactly as
+specified below, but it has no physical meaning.
+
+The residual f below is the derivative of the travel time s1 \|a\| + s2 \|b\|
+with respect to arc length along the profile. With c1 and c2 the cosines of
+the angles between the legs a and b and the profile's normal towards the part,
+and k the curvature, positive where the profile bends towards the part, the
+residual rises wherever
+
+``s1 * c1^2 / |a| + s2 * c2^2 / |b| + k * (s1 * c1 - s2 * c2) > 0``
+
+If this holds along the whole profile, the travel time is convex along it, and
+the residual changes sign at most once, at the travel time's minimum. A flat
+profile (k = 0) always meets it. On a curved profile the curvature term can
+outweigh the others where a leg is long or meets the profile at a grazing
+angle, even at a radius of curvature of 100 mm. Where the condition fails, as
+it can on a profile that waves, the residual can change sign several times,
+and the bisection then ends at one of the sign changes, which need not be the
+sample with the shortest travel time.
 
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,23 +226,15 @@ sample, with s1 and s2 taken as exact, the delay is low by less than
 rounding. For s1 + s2 below 1 sample per unit (any wedge and part slower than
 0.78 mm/us at 100 MHz), the error is below 0.75 sample.
 
-The bisection works on 12-bit projections, so near the refraction point the
-sign can be wrong and the search can end one or two samples from the best
-sample. The travel time is stationary at the refraction point (Fermat's
-principle), so the cost of such a sample grows with the square of the sample
-spacing and falls as the legs grow. In 1,600,000 random geometries with
-samples at most 0.25 mm apart and the best sample at least three samples from
-either end of the profile, the delay exceeded the exact minimum over the
-profile by at most 1.05 samples where both legs were at least 10 mm, and by at
-most 1.36 samples where both were at least 4 mm
-(``model/accuracy_random.py 1600000``). The profiles are tilted by up to 20
-degrees at their centre, with radii of curvature of at least 100 mm, the elements lie 2 to
-60 mm above the profile and the pixels 1 to 100 mm below it, and the
-velocities are 1.45 to 2.75 mm/us in the wedge and 2.0 to 6.4 mm/us in the
-part. These figures are sampled, not proven: the largest excess at 10 mm grew
-from 0.96 to 1.05 samples when the number of geometries was doubled. The
-reference model compares the delay with the minimum over all 256 samples of
-the exact travel time.
+The bisection works on 12-bit projections, so where the residual is small the
+sign can be wrong, and the search can end some samples from the best sample.
+Where the residual changes sign more than once, the search can end at a sign
+change far from it. Against the exact minimum of the travel time over the
+profile, the delay therefore has no stated bound. The travel time is
+stationary at the refraction point (Fermat's principle), so a sample near it
+costs little, and less as the legs grow. The reference model compares the
+delay with the minimum over all 256 samples of the exact travel time, and the
+table below gives the workload frame as an example.
 
 .. list-table::
    :header-rows: 1

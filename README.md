@@ -26,8 +26,7 @@ their figures and causes. The later commits change `scripts/signoff.sh`'s
 summary (`7fd672a`: a SIGNOFF OPEN verdict now counts as open, not passed),
 the comment that gives the reason for holding both resets in `shift` in
 `constraints/tfm.sdc` (no constraint changed, but the file is an input of the
-top's flow stages), a new script `model/accuracy_random.py`, records and
-documents only.
+top's flow stages), records and documents only.
 
 | configuration | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -94,7 +93,7 @@ levels' netlists and extracted SPEFs.
 | coverage, lines and branches (the sign-off's bar) | 90% | top 99.7% and 98.8%, lane 100% and 98.8% | `signoff run` |
 | mutants caught, all and control (the sign-off's bar) | 85% and 70% | top 93.3% and 85%, lane 100% and 100% | `signoff run` |
 | lane throughput at CONTEXTS 12, 16, 24 | 8 x max(C, 13) / C cycles a delay | 8.67, 8.00, 8.00 | `scripts/run_lane_tb.sh` in `make test` |
-| delay accuracy, workload | stated in doc/plan.rst | largest 0.633 sample from the exact minimum | `model/accuracy.py` |
+| delay accuracy, workload | below 0.75 sample against the exact time through the last probe's sample (doc/plan.rst) | largest 0.631 sample, and 0.633 from the exact minimum, which has no stated bound | `model/accuracy.py` |
 | routes over twice their pins' spanning tree (the project's own bar) | none | **7 nets**, worst 2.23 times, all across a memory | `scripts/route_detours.tcl` |
 
 ## What is closed and what is open
@@ -136,8 +135,9 @@ Open:
   against the bound of 18 extra cycles, so a hold of more than one cycle per
   read would pass it. No bench frame is checked against the frame-time bound
   of 2N + 1,232 cycles, except the workload frame against 34,000.
-- The delay's excess over the exact minimum for random geometries
-  (doc/plan.rst, Accuracy) is a sampled figure, not a proven bound.
+- The specification gives no bound on the delay's excess over the exact
+  minimum of the travel time over the profile (doc/plan.rst, Accuracy). The
+  workload frame's figure in the table above is an example, not a limit.
 
 Five mutants of the top's draw survive. The zero test in the lane's sign stage
 (rtl/tfm_lane_probe.sv:611) changes only where the less-than test already
