@@ -384,10 +384,13 @@ figures.
        cycle can miss its context's slot on a lane's 13-slot issue wheel, and a
        cycle model of the plan gave 5 cycles for one read.
      - moderate
-     - The figure is removed. The interface bounds the cost for a whole frame
-       instead: with ``tile_ready`` held high, table reads at any rate make a
-       frame end at most 18 cycles later.
-     - Bench run ``test=registers`` (its table reads).
+     - The figure is removed. The interface states that with ``tile_ready``
+       held high a frame under table reads at any rate stays within the bound
+       on the frame time, and that the lengthening against the same frame
+       without reads has no bound of its own. The plan gives its cause and
+       the largest value found in simulation.
+     - Bench run ``test=registers`` (its table reads, against 34,000 cycles).
+       No bench run measures the lengthening; listed in the README.
    * - 37
      - "The frame-time limit applies to frames without table reads" narrows a
        limit that has no exception, and continuous reads at half the issue

@@ -428,8 +428,10 @@ address changes before the handshake, the read's data and response are
 undefined, and nothing else changes. A read of ELEMENT[e] borrows the table's
 read port from the job distributor for the first core cycle of the AXI cycle
 in which it is taken. Reads of the table during a frame never change a delay.
-With ``tile_ready`` held high, table reads at any rate make a frame end at
-most 18 cycles later than without them.
+With ``tile_ready`` held high, a frame under table reads at any rate stays
+within the bound on the frame time under Frame sequencer. It can end later
+than the same frame without reads, and that lengthening has no bound of its
+own. The plan gives its cause and the largest value found.
 
 Resets
 ------

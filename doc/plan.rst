@@ -441,15 +441,31 @@ in the north strip, and 10,628 without it (runs/top_12_element_table.rst).
 
 While the phase alternates, a read of the table takes one core cycle from the
 distributor. The distributor issues at most one job per core cycle, to the
-next lane in turn that has a credit, and reads are taken at most in every other
-AXI cycle, so under continuous table reads it keeps three of every four core
-cycles against the one in two at which the four lanes take jobs. With
-``tile_ready`` held high, reads therefore delay jobs only while the lanes fill
-at the start of a frame, where the first 52 jobs leave within 70 cycles
-instead of 52. That is the bound that `interface <interface.rst>`__ gives
-under Handshakes. When ``axi_clk`` stops, the core register stays low, so a read left waiting never
-holds the distributor. While the phase does not alternate, a table read can
-return a wrong word, as other AXI timing is then not met either.
+next lane in turn that has a credit, and reads are taken at most in every
+other AXI cycle, so under continuous table reads it keeps three of every four
+core cycles against the one in two at which the four lanes take jobs. With
+``tile_ready`` held high, reads therefore delay jobs mainly while the lanes
+fill at the start of a frame, where the first 52 jobs leave within 70 cycles
+instead of 52. The frame's end moves by more than that. A job that reaches its
+lane later can miss the slot of the context that would have taken it, so the
+contexts start in other slots. A context's hand-off to the finish unit is
+refused when the unit took a pair in the cycle before or the lane's four
+result entries are reserved, and the context then waits a whole turn of the
+13-slot issue wheel. Another start pattern refuses other hand-offs and ends
+the last round differently, so a frame can end later by a turn of the wheel on
+top of the delay of the first jobs, and by more under some lower rates of
+reads than under the highest. No bound on this lengthening is derived.
+Simulation with a read driver that the testbench does not contain covered 861
+frame sizes from 1 to 1,040 delays and 32 larger ones up to 16,384 delays,
+each with reads at the highest rate at eight start phases and with random
+patterns of reads, and a search for the worst pattern on 15 of the sizes. The
+largest lengthening found was 32 cycles, 20 with reads at the highest rate,
+and 3 for the 256 x 64 frame. The longest frame under reads took 2N + 653
+cycles, inside the bound that `interface <interface.rst>`__ gives under Frame
+sequencer. When ``axi_clk`` stops, the core register stays low, so a read left
+waiting never holds the distributor. While the phase does not alternate, a
+table read can return a wrong word, as other AXI timing is then not met
+either.
 
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~

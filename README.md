@@ -131,10 +131,13 @@ Open:
   AXI edge that ends a start acceptance, so review rows 35 (a read left
   waiting while `axi_clk` is stopped) and 43 rest on reasoning. The bench's
   table-read frame takes a read in about every third AXI cycle, not every
-  other, and checks the frame time against the 34,000-cycle limit only, not
-  against the bound of 18 extra cycles, so a hold of more than one cycle per
-  read would pass it. No bench frame is checked against the frame-time bound
-  of 2N + 1,232 cycles, except the workload frame against 34,000.
+  other, and checks the frame time against the 34,000-cycle limit only, so a
+  hold of more than one cycle per read would pass it. The lengthening of a
+  frame by table reads has no stated bound. The figures for it in
+  doc/plan.rst (Memories) come from simulation with a read driver that the
+  bench does not contain, and no bench run measures it. No bench frame is
+  checked against the frame-time bound of 2N + 1,232 cycles, except the
+  workload frame against 34,000.
 - The specification gives no bound on the delay's excess over the exact
   minimum of the travel time over the profile (doc/plan.rst, Accuracy). The
   workload frame's figure in the table above is an example, not a limit.
